@@ -1,0 +1,462 @@
+frc_interp design plan
+======================
+
+``frc_interp`` is the depth-aided view-and-time interpolator of a stereo
+frame-rate converter. The chip converts 1280x720 stereo video (one picture per
+eye) from 60 to 120 Hz and carries one copy of the block. The block estimates
+motion and disparity on quarter-resolution luma of both eyes, checks the two
+vector fields against each other, and builds the in-between frame of each eye
+at full resolution. It runs on one 133 MHz core clock (``clk_core``) with a
+50 MHz register clock (``clk_reg``), in IHP SG13G2, with eight 256x64 SRAM
+macros in a notched outline.
+
+This document is the specification. The ports, stream formats and registers
+are in the interface specification (``doc/interface.rst``). Where the two
+differ, the interface specification is right about what is seen at the pins.
+
+Geometry and rates
+------------------
+
+Estimation uses 640x360 luma per eye, half the full resolution in each
+direction. A block is 8x8 estimation pixels, so a block row has 80 blocks and
+an eye has 45 block rows. Block rows alternate between eyes in the order left
+row 0, right row 0, left row 1, and so on, so a frame pair has 90 block rows
+and 7,200 blocks.
+
+You will see these indices throughout:
+
+=============  ==================================================  ==========
+index          meaning                                             range
+=============  ==================================================  ==========
+``R``          block row in the frame pair, in estimation order    0 to 89
+``e``          eye of block row ``R``, ``R mod 2`` (0 is left)     0, 1
+``r``          eye row, ``R div 2``                                0 to 44
+``n``, ``b``   block column in the row                             0 to 79
+``K``          block in the frame pair, ``80 R + n``               0 to 7199
+``T``          taps per engine (parameter ``TAPS``)                1 to 5
+=============  ==================================================  ==========
+
+A quarter-resolution block covers 16x16 full-resolution pixels.
+
+=============================  ==============================  ==============
+figure                         value                           basis
+=============================  ==============================  ==============
+core clock                     133 MHz, 7.518 ns               specification
+estimator slot                 48 cycles a block               6 candidates x 8 rows
+blocks per frame pair          7,200                           80 x 45 x 2
+estimation load                20.7 Mcycle/s                   15.6% of the clock
+compensated pixels             110.6 Mpixel/s                  one new frame per eye per input frame
+compensation load              55.3 Mcycle/s at 2 pixels/cycle 41.6% of the clock
+=============================  ==============================  ==============
+
+Vectors
+-------
+
+A vector ``(x, y)`` is a displacement in estimation pixels, from the current
+block to the place of its best match. For motion the match is in the prior
+frame of the same eye. For disparity the match is in the current frame of the
+other eye. ``x`` is an 8-bit two's complement number and ``y`` a 4-bit one.
+
+An object that moves right by 4 estimation pixels from the prior frame to the
+current frame therefore has motion ``x = -4``. Its full-resolution
+displacement is -8 pixels, and the in-between picture sees it half way, so
+the compensator reads the prior frame at ``position + x`` and the current
+frame at ``position - x`` full-resolution pixels (see Compensator).
+
+Units
+-----
+
+The top ``frc_interp`` holds six units and the shared memories. The parameter
+``TAPS`` is set once, in the top, to 3.
+
+====================  ==========================  ======================================================
+unit                  module                      function
+====================  ==========================  ======================================================
+window fill           ``window_fill``             takes the fill stream, writes both window pairs and the current-block buffer
+candidate generator   ``candidate_gen``           takes temporal vectors, forms six candidates a block for each engine, sequences the engines, keeps the vector row buffers
+motion SAD engine     ``sad_engine``              matches the current block against the motion window
+disparity SAD engine  ``sad_engine``              matches the current block against the disparity window
+cross-check           ``cross_check``             left-right consistency, motion against disparity change, depth-order labels, finished vectors out
+compensator           ``compensator``             reference requests along half vectors, blending, pixels out
+====================  ==========================  ======================================================
+
+Support modules sit behind wrappers: ``sram_256x64`` (the macro with its input
+and capture registers), ``clock_gate`` (sg13g2_slgcp_1), ``sync_2ff``,
+``reset_sync``, ``handshake_sync`` (the configuration and status crossings) and
+``reg_file`` in the register clock domain.
+
+Memories
+--------
+
+Eight RM_IHPSG13_1P_256x64_c2_bm_bist macros (784.48 x 118.78 um, single
+port) are used, each behind ``sram_256x64``. The wrapper registers the
+request at its inputs, beside the macro pins, and captures every read in a
+register beside the macro before any logic. A request sampled at edge ``t``
+is performed by the macro at edge ``t+1`` and its read data is in the capture
+register from edge ``t+2`` on. The capture register holds its value until the
+next read. A_DLY is tied high and the BIST port is held inactive.
+
+======================  =====================================  ==============================================
+instances               contents                               word map
+======================  =====================================  ==============================================
+motion window 0, 1      prior frame of the current eye         line ``l``, ring slot ``s``: macro ``(s + l) mod 2``, address ``16 l + (s div 2)``
+disparity window 0, 1   current frame of the other eye         as above
+vector row 0, 1         left and right eye estimated vectors   address ``128 (r mod 2) + n``
+checked vector 0, 1     left and right eye checked vectors     address ``128 (r mod 2) + n``
+======================  =====================================  ==============================================
+
+The macros' read time at the slow corner is 5.15 to 5.45 ns and their input
+hold 0.85 to 1.05 ns, so the read data is captured within about 100 um of the
+pins and the macro clock is early (see Floorplan and Clocks).
+
+Window ring
+~~~~~~~~~~~
+
+A window holds 16 lines of 256 pixels, kept as a ring of 32 slots of one
+column each. A column is 8 pixels wide and 16 lines high, so it is 16 words.
+Line ``l`` of the window of block row ``R`` is picture line ``8 r - 4 + l`` of
+that row's eye. Column ``j`` of block row ``R`` holds estimation pixels
+``8 j`` to ``8 j + 7`` and lives in slot ``(80 R + j) mod 32``. Because
+7,200 is a multiple of 32, every frame pair starts at slot 0.
+
+Line ``l`` and line ``l + 1`` of one column lie in different macros, so a
+column is written as 8 line pairs, one pair a cycle. Columns ``j`` and
+``j + 1`` of one line also lie in different macros, so a 16-pixel read of two
+adjacent words takes one cycle.
+
+The reach of block ``n`` is columns ``n - 15`` to ``n + 15``, cut to the
+picture (columns 0 to 79 of its own row). Column ``n + 16`` of the stream
+(the next row's column ``n - 64`` for ``n >= 64``) shares its slot with column
+``n - 16``, which no block from ``n`` on reaches. The fill unit may therefore
+write column ``J`` (counted through the frame pair, ``J = 80 R + j``) once
+every block up to ``J - 17`` has issued all its window reads. Block ``K``
+may start once its current-block words are in and column
+``80 R + min(n + 15, 79)`` is complete. Rows follow each other with no extra
+cycles because the next row's first 16 columns arrive during the last 16
+blocks of the row before.
+
+Estimator
+---------
+
+Candidates
+~~~~~~~~~~
+
+Each engine tests six candidates per block, each at ``T`` horizontal taps, so
+``6 T`` positions. The candidates of block ``n`` of row ``R`` are:
+
+=====  =====================  ===========================================================================
+index  name                   source
+=====  =====================  ===========================================================================
+0      temporal 1             first temporal vector word of the block
+1      temporal 2             second temporal vector word of the block
+2      upper-right spatial    vector of column ``min(n + 1, 79)`` in the same eye's row above
+3      upper-right update     candidate 2 moved horizontally by ``T``, or vertically by one line
+4      left spatial           winner of block ``n - 1``; for ``n = 0``, column 0 of the row above
+5      left update            candidate 4 moved vertically by one line
+=====  =====================  ===========================================================================
+
+The motion engine takes the motion fields and the disparity engine the
+disparity fields of each source. In eye row 0 the row above is not used and
+its vectors read as zero. Note that the left spatial candidate of a row's
+first block is the block above, because block ``n - 1`` in estimation order
+belongs to the other eye.
+
+Clamping and the tap group
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each base candidate (0, 1, 2 and 4) is clamped first. With ``x0 = 8 n``,
+``lo = max(8 (n - 15), 0)`` and ``hi = min(8 n + 127, 639)``, the candidate's
+horizontal position ``p = x0 + x`` is clamped to
+``[lo + T - 1, hi - 7 - (T - 1)]`` and ``y`` is clamped to ``[-4, 4]``. Every
+pixel of every tap then lies inside the reach and inside the picture.
+
+The taps of a candidate are the ``T`` positions ``g`` to ``g + T - 1``, where
+``g`` is the tap group's start. A tap group and its 8-pixel block need the
+``T + 7`` pixels ``g`` to ``g + T + 6``, and one read returns the 16 pixels of
+the words ``g div 8`` and ``g div 8 + 1``. So ``g mod 8`` must be at most
+``9 - T``. The start is chosen as follows:
+
+#. Take the centred start ``c = p - floor((T - 1) / 2)``.
+#. If ``c mod 8 <= 9 - T``, then ``g = c``.
+#. Otherwise ``g`` is the start in ``[p - T + 1, p]`` with ``g mod 8 <= 9 - T``
+   that lies nearest to ``c``. On a tie the larger start is taken.
+
+The candidate's own position is always one of its taps. At ``T = 3`` only
+``c mod 8 = 7`` moves, and it moves one pixel right (``g = p``).
+
+Updates
+~~~~~~~
+
+The upper-right update (candidate 3) is candidate 2's group moved right by
+``T`` pixels when ``g mod 8 <= 9 - 2 T`` and ``g + 2 T + 6 <= hi``. Otherwise it
+is moved left by ``T`` when ``g mod 8 >= T`` and ``g - T >= lo``. Otherwise it is
+a vertical update. Both groups then lie in the same 16 pixels.
+
+A vertical update keeps the group start and moves the line by ``+1`` when the
+base ``y`` is at most 3, else by ``-1``. The left update (candidate 5) is
+always vertical.
+
+Winner
+~~~~~~
+
+The cost of a tap is the sum of absolute differences of the 64 pixels of the
+current block against the window pixels at that tap and the candidate's
+line. The winner is the tap with the least cost among all ``6 T``. On equal
+cost the lower candidate index wins, and within a candidate the lower tap.
+The winning vector is ``(g + t - x0, y)`` for tap ``t`` of a group starting at
+``g``. The winning cost is kept only inside the engine.
+
+Schedule
+~~~~~~~~
+
+Both engines run one schedule of 48 slots a block, one row of one candidate
+a slot:
+
+=============  ==================================  ====================
+slots          work                                reads on each macro
+=============  ==================================  ====================
+0 to 7         candidate 0, rows 0 to 7            8
+8 to 15        candidate 1, rows 0 to 7            8
+16 to 31       candidates 2 and 3, row by row      8, or 9 if vertical
+32 to 47       candidates 4 and 5, row by row      9
+=============  ==================================  ====================
+
+In a pair, slot ``16 + 2 i`` scores row ``i`` of the candidate on the upper
+line (the base when both share a line) and the next slot scores row ``i`` of
+the other. A slot in a pair reads only when its line or word differs from the
+previous slot of the same pair; the first slot of every candidate always
+reads. A block therefore reads at most 34 times per macro and leaves at least
+14 slots for window writes, of which a column needs 8. The engines run the
+next block's slot 0 right after slot 47 whenever that block may start.
+
+Each engine reads one 128-bit row, selects ``T + 7`` pixels with a byte
+shifter, forms ``8 T`` absolute differences against the matching row of the
+current block, and adds each tap's sum into its accumulator. A pair uses two
+accumulator sets. There are two pipeline stages between the capture register
+and the accumulators.
+
+Spatial-candidate loop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop from block ``n``'s winning cost to block ``n + 1``'s first window
+data has the following registers, seven edges in all:
+
+====  ==============================================================
+edge  register
+====  ==============================================================
+0     winning cost and vector in the engine
+1     winner at the candidate generator
+2     left spatial and update candidates, clamped, with their group starts
+3     window address sum
+4     request register in ``sram_256x64``, beside the macro pins
+5     the macro samples the request
+6     read data captured beside the macro
+====  ==============================================================
+
+Block ``n + 1`` needs the left candidates from slot 32 on, so the loop has
+about 20 cycles of margin in the schedule. What the edges fix is the logic
+between registers, not the slot count.
+
+Vector row buffers
+~~~~~~~~~~~~~~~~~~
+
+At the end of each block the candidate generator writes the two winners and
+the block's prior-frame disparity (the disparity of temporal 1) into the
+vector row buffer of the block's eye, at address ``128 (r mod 2) + n``. The
+half ``r mod 2`` holds the row in progress and the other half the row above.
+
+Block rows and the cross-check
+------------------------------
+
+Eye row ``r`` is checked as soon as both eyes' row ``r`` is estimated, while
+left row ``r + 1`` runs, so the last row of a picture is never held back. The
+estimator may start eye row ``r`` of either eye only after eye row ``r - 2`` of
+both eyes has been checked, because it overwrites that half. The cross-check
+may check eye row ``r`` of eye ``e`` only after the compensator has finished
+eye row ``r - 2`` of eye ``e``, for the same reason. With output running, the
+compensator therefore paces the estimator, which leads by about one row pair.
+
+Cross-check
+~~~~~~~~~~~
+
+Eye ``e`` of eye row ``r`` is checked block by block, left eye first. For block
+``b`` the cross-check reads the block's own vector word (motion ``m``,
+disparity ``d``, prior-frame disparity ``q``) and then the other eye's word at
+the counterpart column ``c = b + floor((d.x + 4) / 8)``. The counterpart
+address depends on the first read, so the read, its capture, the address add
+and the address register are four separate cycles. A column outside 0 to 79
+is a missing counterpart and is never read. The unit reads block ``b + 1``
+ahead while it checks block ``b``, and holds block ``b - 1``'s checked vector
+in its output register until ``b`` is done.
+
+With the counterpart's motion ``m'`` and disparity ``d'``:
+
+- The block is consistent when the counterpart exists and
+  ``|d.x + d'.x| <= lr_tolerance``.
+- A consistent block disagrees in motion when
+  ``|(q.x - d.x) - (m'.x - m.x)| > md_tolerance``. Both sides are the change
+  of disparity from the prior frame, and the relation holds for either eye.
+
+The checked vector is formed by the base rule:
+
+===============  ===========================  ============================
+case             vectors out                  flags
+===============  ===========================  ============================
+consistent       ``m``, ``d``                 motion disagreement as tested
+not consistent   ``m``, prior disparity ``q``  low confidence
+===============  ===========================  ============================
+
+The occlusion label is 0 (none) in this revision.
+
+The depth-order label compares the block's nearness with its neighbours'.
+Nearness is ``-d.x`` in the left eye and ``d.x`` in the right eye, of the
+disparity that goes out. The left neighbour is block ``b - 1``'s checked
+vector in the output register, and the right neighbour is block ``b + 1``'s
+estimated vector. A block is in front when its nearness exceeds every
+neighbour's by more than ``depth_margin``, behind when it is below every
+neighbour's by more than ``depth_margin``, and level otherwise. At the ends
+of a row only the one real neighbour counts.
+
+Each checked vector is written to the checked-vector buffer of its eye, at
+address ``128 (r mod 2) + b``, and sent on the finished-vector stream in the
+same order.
+
+Compensator
+-----------
+
+The compensator builds full-resolution output in estimation order: for eye
+row ``r``, 16 lines of the left eye (full-resolution lines ``16 r`` to
+``16 r + 15``), then the same 16 lines of the right eye. A line is 640 pixel
+pairs, and pair ``p`` (full-resolution ``x = 2 p``) lies in block
+``b = p div 8``.
+
+It reads each checked vector once per block and line, holds it and prefetches
+the next, so it reads one cycle in eight and the cross-check's writes fit in
+between. For each pair, with motion ``(mx, my)`` of its block:
+
+- prior position ``(x + mx, y + my)`` and current position ``(x - mx, y - my)``,
+  in full-resolution pixels,
+- each clamped to ``0 <= x <= 1278`` and ``0 <= y <= 719``; a reference whose
+  position had to be clamped is marked clamped.
+
+One reference request carries both addresses. The 64-bit response comes
+exactly four cycles after the request is accepted and cannot be refused, so
+the compensator issues a request only when its output queue has room for
+every response in flight.
+
+Each of the four bytes of the output pair (Y0, Cb, Y1, Cr) is chosen as
+follows:
+
+=============================================  =====================================
+condition                                      output byte
+=============================================  =====================================
+block labelled covering                        prior byte
+block labelled uncovering                      current byte
+only the prior reference clamped               current byte
+only the current reference clamped             prior byte
+otherwise                                      ``(prior + current + 1) >> 1``
+=============================================  =====================================
+
+The first matching row applies.
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` is 133 MHz. ``clk_reg`` is 50 MHz and asynchronous to it. Every
+crossing has a two-flop synchronizer behind ``sync_2ff`` and is bounded by
+``set_max_delay`` with a false hold path, never by a clock group.
+
+Configuration crosses from ``reg_file`` to the core by a toggle handshake in
+``handshake_sync``. The register side holds the data stable from the toggle
+until the acknowledge comes back, and starts a new transfer only when none is
+in flight. Status crosses back the same way, as a snapshot that is renewed
+whenever the previous one has landed. The cross-check takes the configuration
+that has landed when it starts eye row 0 of a frame pair, so a frame pair is
+checked with one configuration from end to end.
+
+Each domain has its own asynchronous reset, asserted at once and released
+through ``reset_sync`` two edges after its pin rises. A reset of one domain
+returns that domain to idle and drops its ready and acknowledge outputs while
+the other domain runs on. Each end of a crossing is cleared by its own
+domain's reset only. A register reset therefore never clears a flop clocked by
+``clk_core``, and a core reset never clears one clocked by ``clk_reg``.
+
+=======================  ============================================================================
+event                    outcome
+=======================  ============================================================================
+core reset alone         the core forgets its configuration and asks for it again. The register side sends the current registers as one transfer, and the estimator waits for it. The fill and temporal vector streams are read and dropped up to the next frame start mark. Reference responses in the first four edges after the reset ends are dropped.
+register reset alone     the registers return to their reset values and are sent to the core as one ordinary transfer, after any transfer in flight completes. The core keeps running and takes the new values at its next frame pair.
+=======================  ============================================================================
+
+A register reset that falls while a transfer is in flight cannot corrupt the
+core, because the register side's data register and toggle are cleared
+together and the core takes data only two core edges after it sees the toggle
+change. The data it then takes is the reset value, which is sent again by the
+transfer that follows.
+
+================  =========  =======================================  ========================
+mode              SDC        clocks                                   case analysis
+================  =========  =======================================  ========================
+``func``          functional clk_core 7.518 ns, clk_reg 20 ns          scan_en 0, scan_mode 0
+``shift``         scan shift both 50 ns (20 MHz)                       scan_en 1, scan_mode 1
+================  =========  =======================================  ========================
+
+Full scan uses eight chains, seven on ``clk_core`` and one on ``clk_reg``, so
+no chain crosses a domain and none needs a lockup latch. Chains are stitched
+by placement and none ends on a synchronizer's first stage. Register banks are
+gated by ``clock_gate`` wrappers, mapped to sg13g2_slgcp_1 with the test
+enable on ``scan_en``. In ``scan_mode`` the reset synchronizers pass the pin
+reset.
+
+Throughput figures
+------------------
+
+The compensator spends 128 cycles on a block's output (16 x 16 pixels of one
+eye, two a cycle), and the buffers let the estimator lead by only about one
+row pair. The estimator's own rate is therefore measured over the cycles in
+which it works, and it counts those cycles itself (see the interface
+specification, registers ``BLOCK_COUNT``, ``WORK_CYCLES`` and
+``HELD_CYCLES``).
+
+===============================  ==========================================================  ======
+figure                           definition                                                  limit
+===============================  ==========================================================  ======
+``FIGURE block_cycles``          ``WORK_CYCLES / BLOCK_COUNT``                               48
+``FIGURE estimator_held_cycles`` ``HELD_CYCLES``                                             printed
+``FIGURE pixel_pair_cycles``     cycles per output pair from the first to the last, with     1.0
+                                 ``pix_ready`` high throughout
+===============================  ==========================================================  ======
+
+A work cycle is one from the start of the first block after a core reset in
+which the estimator is neither held by the vector buffers nor starved. It is
+starved when the block that waits lacks fill or temporal vector data while
+that stream's ready is high and its valid low. Waiting for fill data that the
+block itself refused counts as work, so a fill order that stalls the block is
+seen in the figure.
+
+At 128 cycles a block the output still runs 2.4 times faster than video needs
+(308 cycles a block).
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle with its upper-right corner notched, 35% of
+the width by 40% of the height, for a neighbouring block's reference cache.
+The notch is a keep-out on every layer. The area is fixed at RTL freeze so
+that the synthesized standard-cell area plus the macro area is 52% of the
+notched core area.
+
+========================================  ==============================================
+region                                    contents
+========================================  ==============================================
+west stack, x about 60 to 845 um          disparity window 0 (MX), disparity engine channel, disparity window 1 (R0), vector row 0 (MX), candidate channel, vector row 1 (R0), motion window 1 (MX), motion engine channel, motion window 0 (R0)
+west pin channel                          fill and vector pins and their routes
+middle                                    window fill, current-block buffer, candidate generator, cross-check with room for a later change, register file near the south pins
+east, below the notch                     checked vector 0 and 1 flush right, compensator between them up to the notch's inner corner
+========================================  ==============================================
+
+Macros are R0 or MX only, so their Metal4 power pins stay upright and Metal5
+straps cross them. Signals use Metal1 to Metal5. The grid is Metal1 rails,
+Metal5 horizontal straps over the core and across each macro's Metal4 pins,
+and TopMetal1 vertical straps that are the block's supply pins. TopMetal2
+belongs to the chip.
