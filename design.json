@@ -16,24 +16,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "clk_reg", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "frc_interp_tb",
-    "files": ["tb/frc_interp_tb.sv"],
+    "files": [
+      "tb/frc_interp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=taps +seed=1",
+      "+test=edges +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset +seed=1",
+      "+test=domain_reset +seed=1",
+      "+test=frame +seed=1"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/frc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/frc_interp_func.sdc"]},
-  "goal": {"figure": "bench_block_cycles", "claimed": 48},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/frc_interp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_cycles",
+    "claimed": 48
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

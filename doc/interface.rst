@@ -222,7 +222,9 @@ address  name            type  reset        fields
 ``STATUS`` bits 15:8 and registers 0x03 to 0x05 are snapshots from the core.
 A snapshot is renewed whenever the previous one has landed, within about
 eight ``clk_reg`` cycles, so you read them once the core has been idle for
-that long. They read 0 while the core is in reset.
+that long. They read 0 while the core is in reset. ``STATUS`` bit 1 belongs to
+the register side and reads 1 during a core reset, because the reload that the
+core asks for waits until the core can take it.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,112 @@
+# frc_interp
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+
+include flow/config.mk
+
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 4
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_BUILD))/orfs NUM_CORES=$(FLOW_THREADS) FRC_RTL_DIR=$(FRC_RTL_DIR)
+ORFS_RESULTS = $(abspath $(FLOW_BUILD))/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+STAMP = python3 flow/stamp.py
+FLOW_INPUTS = flow/open.tcl $(SDC_FILE) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl
+
+.PHONY: flow flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-stitch flow-repair flow-detail
+.PHONY: flow-check flow-picture flow-outline flow-test ci-flow flow-clean
+
+flow: flow-detail flow-check flow-picture
+flow-synth: $(FLOW_BUILD)/1_synth.v
+flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
+flow-scan: $(FLOW_BUILD)/3_scan.odb
+flow-pdn: $(FLOW_BUILD)/4_pdn.odb
+flow-place: $(FLOW_BUILD)/5_global_place.odb
+flow-stitch: $(FLOW_BUILD)/6_stitch.odb
+flow-repair: $(FLOW_BUILD)/7_repair.odb
+flow-detail: $(FLOW_BUILD)/8_detail_place.odb
+
+# Synthesis
+$(FLOW_BUILD)/stamps/1_synth: FORCE
+	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/config.mk $(SDC_FILE) constraints/frc_interp_common.tcl +FRC_RTL_DIR
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/1_synth
+	@echo "== synthesis from $(FRC_RTL_DIR)"
+	@mkdir -p $(FLOW_BUILD)/logs
+	@$(ORFS) clean_synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1
+	@$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v >> $(FLOW_BUILD)/logs/1_synth.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	@cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@grep -E "Chip area|cells$$" $(FLOW_BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt | head -2
+
+# Own stages: name, input, script, further inputs
+define flow_stage
+$(FLOW_BUILD)/stamps/$(1): $(2) FORCE
+	@$(STAMP) $$@ $(2) $(3) $(4) $(FLOW_INPUTS)
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1)
+	@echo "== $(1)"
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@FRC_INPUT=$(2) FRC_OUTPUT=$$@.partial FRC_REPORTS=$(FLOW_BUILD)/reports/$(1) \
+	  $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init $(3) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/logs/$(1).log; echo "$(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; }
+	@mv $$@.partial $$@
+	@grep -h "^== " $(FLOW_BUILD)/logs/$(1).log || true
+endef
+
+$(eval $(call flow_stage,2_floorplan,$(FLOW_BUILD)/1_synth.v,flow/floorplan.tcl,flow/pins.tcl))
+$(eval $(call flow_stage,3_scan,$(FLOW_BUILD)/2_floorplan.odb,flow/scan_replace.tcl,))
+$(eval $(call flow_stage,4_pdn,$(FLOW_BUILD)/3_scan.odb,flow/pdn.tcl,))
+$(eval $(call flow_stage,5_global_place,$(FLOW_BUILD)/4_pdn.odb,flow/global_place.tcl,))
+$(eval $(call flow_stage,6_stitch,$(FLOW_BUILD)/5_global_place.odb,flow/scan_stitch.tcl,))
+$(eval $(call flow_stage,7_repair,$(FLOW_BUILD)/6_stitch.odb,flow/repair_design.tcl,flow/report_timing.tcl))
+$(eval $(call flow_stage,8_detail_place,$(FLOW_BUILD)/7_repair.odb,flow/detail_place.tcl,flow/report_timing.tcl))
+
+# Checks and pictures
+flow-check: $(FLOW_BUILD)/8_detail_place.odb
+	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
+
+flow-picture: $(FLOW_BUILD)/frc_interp_placed.png
+
+$(FLOW_BUILD)/frc_interp_placed.png: $(FLOW_BUILD)/8_detail_place.odb flow/picture.py
+	@echo "== picture"
+	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/write_def.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	@$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_BUILD)/8_detail_place.def -rd png=$@ \
+	  -rd lefs="$(FRC_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FRC_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
+	  >> $(FLOW_BUILD)/logs/picture.log 2>&1
+	@echo "wrote $@"
+
+flow-outline: $(FLOW_BUILD)/3_scan.odb
+	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/outline.tcl
+
+flow-test: $(FLOW_BUILD)/6_stitch.odb
+	@FLOW_BUILD=$(FLOW_BUILD) OPENROAD="$(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init" \
+	  sh tests/check_floorplan/run.sh $<
+
+# Synthesis through global placement, with the checks that stop a landing
+ci-flow: $(FLOW_BUILD)/6_stitch.odb
+	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
+	@FRC_INPUT=$< SDC_FILE=$(SDC_FILE) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl
+	@FRC_INPUT=$< SDC_FILE=$(FRC_SHIFT_SDC) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+.PHONY: ci bench-signoff
+
+# Run the sign-off groups that need only the sources
+bench-signoff:
+	signoff run signoff/frc_interp.toml --only lock,design,bench --out build/signoff-ci
+
+# CI: sources, bench and synthesis
+ci: bench-signoff flow-synth

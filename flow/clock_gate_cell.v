@@ -1,0 +1,16 @@
+// Clock gate cell
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clock
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GATE(enable),
+        .SCE(test_enable),
+        .CLK(clk),
+        .GCLK(gated_clock)
+    );
+
+endmodule

@@ -1,0 +1,73 @@
+# frc_interp flow settings
+
+export DESIGN_NAME = frc_interp
+export DESIGN_NICKNAME = frc_interp
+export PLATFORM = ihp-sg13g2
+
+# Kit files
+export FRC_PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+export FRC_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export FRC_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(FRC_SRAM_DIR)/lef/$(FRC_SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(FRC_SRAM_DIR)/lib/$(FRC_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(FRC_SRAM_DIR)/lib/$(FRC_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(FRC_SRAM_DIR)/lib/$(FRC_SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+export FRC_SLOW_LIBS = $(FRC_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FRC_FAST_LIBS = $(FRC_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Sources
+FRC_RTL_DIR ?= rtl
+export FRC_RTL_DIR
+export VERILOG_FILES = $(filter-out $(FRC_RTL_DIR)/clock_gate.v,$(sort $(wildcard $(FRC_RTL_DIR)/*.v))) flow/clock_gate_cell.v
+export SDC_FILE = constraints/frc_interp_func.sdc
+export FRC_SHIFT_SDC = constraints/frc_interp_shift.sdc
+
+# Synthesis
+# Map against the slow corner, where setup is judged.
+export LIB_FILES = $(FRC_SLOW_LIBS)
+export SYNTH_SCRIPT = flow/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The notched core area is chosen so that the scan-replaced cell area plus
+# the macros fill 52% of it. Re-derive it with 'make flow-outline'.
+export FRC_CORE_AREA = 2486905
+export FRC_ASPECT = 1.6
+export FRC_NOTCH_WIDTH = 0.35
+export FRC_NOTCH_HEIGHT = 0.40
+export FRC_UTILIZATION = 0.52
+export FRC_PIN_CHANNEL = 60
+export FRC_DISPARITY_CHANNEL = 180
+export FRC_CANDIDATE_CHANNEL = 120
+export FRC_MOTION_CHANNEL = 180
+export FRC_EAST_MARGIN_SOUTH = 60
+export FRC_REQUEST_STRIP = 35
+export FRC_MACRO_HALO = 4
+export FRC_CROSS_CHECK_DENSITY = 60
+export FRC_PIN_LAYER_H = Metal3
+export FRC_PIN_LAYER_V = Metal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TIE_SEPARATION = 0
+
+# Scan
+export FRC_CORE_CHAINS = 7
+export FRC_REG_CHAINS = 1
+
+# Power grid
+export FRC_RAIL_WIDTH = 0.44
+export FRC_STRAP_PITCH = 75.6
+export FRC_TOP_STRAP_WIDTH = 2.2
+export FRC_METAL5_STRAP_WIDTH = 2.0
+export FRC_MACRO_STRAP_PITCH = 16.0
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing reports
+export FRC_SLACK_TARGET = -0.38

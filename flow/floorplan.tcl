@@ -1,0 +1,120 @@
+# frc_interp floorplan
+
+source flow/open.tcl
+
+# Remove synthesis buffers and spread tie cells
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [get_lib_pins */sg13g2_tiehi/L_HI]
+if {$::env(REMOVE_ABC_BUFFERS)} {
+    remove_buffers
+}
+
+# Derive the outline from the notched area and the aspect
+set site_width 0.48
+set row_height 3.78
+set notched_share [expr {1.0 - $::env(FRC_NOTCH_WIDTH) * $::env(FRC_NOTCH_HEIGHT)}]
+set box_area [expr {$::env(FRC_CORE_AREA) / $notched_share}]
+set width [expr {round(sqrt($box_area * $::env(FRC_ASPECT)) / $site_width) * $site_width}]
+set height [expr {round(sqrt($box_area / $::env(FRC_ASPECT)) / $row_height) * $row_height}]
+set notch_x [expr {round($width * (1.0 - $::env(FRC_NOTCH_WIDTH)) / $site_width) * $site_width}]
+set notch_y [expr {round($height * (1.0 - $::env(FRC_NOTCH_HEIGHT)) / $row_height) * $row_height}]
+puts "Outline $width x $height um, notch from ($notch_x, $notch_y)"
+
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+set site [[lindex [$block getRows] 0] getSite]
+
+# Align tracks with the cell grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Keep the notch free on every layer
+set dbu [$block getDbUnitsPerMicron]
+set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    [expr {round($width * $dbu)}] [expr {round($height * $dbu)}]]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+        odb::dbObstruction_create $block $layer {*}$notch
+    }
+}
+
+# Shorten the rows beside the notch
+# The row below the notch is shortened too, because its upper rail would
+# lie half inside the keep-out and pdngen leaves it out.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < [lindex $notch 1]} {
+        continue
+    }
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth]}]
+    set orientation [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orientation HORIZONTAL $sites [$site getWidth]
+}
+
+# Find the macros
+proc find_macro {name} {
+    set instance [[ord::get_db_block] findInst "$name.u_macro"]
+    if {$instance eq "NULL"} {
+        error "macro $name.u_macro not found"
+    }
+    return $instance
+}
+set macro_width 784.48
+set macro_height 118.78
+
+# Place the west stack, bottom to top
+# Pins lie on the lower long edge, so MX faces up and R0 faces down. Each
+# channel has an MX macro below it and an R0 macro above it.
+set stack {
+    u_disparity_window_0 MX 0
+    u_disparity_window_1 R0 FRC_DISPARITY_CHANNEL
+    u_vector_row_0       MX 0
+    u_vector_row_1       R0 FRC_CANDIDATE_CHANNEL
+    u_motion_window_1    MX 0
+    u_motion_window_0    R0 FRC_MOTION_CHANNEL
+}
+set stack_height 0.0
+foreach {name orientation channel} $stack {
+    if {$channel ne "0"} {
+        set stack_height [expr {$stack_height + $::env($channel)}]
+    }
+    set stack_height [expr {$stack_height + $macro_height}]
+}
+set y [expr {floor(($height - $stack_height) / 2.0 / $row_height) * $row_height}]
+foreach {name orientation channel} $stack {
+    if {$channel ne "0"} {
+        set y [expr {$y + $::env($channel)}]
+    }
+    place_macro -macro_name [[find_macro $name] getName] \
+        -location [list $::env(FRC_PIN_CHANNEL) $y] -orientation $orientation -exact
+    set y [expr {$y + $macro_height}]
+}
+set stack_right [expr {$::env(FRC_PIN_CHANNEL) + $macro_width}]
+
+# Place the checked vectors flush right below the notch
+set east_x [expr {$width - $macro_width}]
+set lower_y [expr {ceil($::env(FRC_EAST_MARGIN_SOUTH) / $row_height) * $row_height}]
+set upper_y [expr {floor(($notch_y - $::env(FRC_REQUEST_STRIP) - $macro_height) / $row_height) * $row_height}]
+place_macro -macro_name [[find_macro u_checked_vector_0] getName] -location [list $east_x $lower_y] -orientation MX -exact
+place_macro -macro_name [[find_macro u_checked_vector_1] getName] -location [list $east_x $upper_y] -orientation R0 -exact
+
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+        $instance setPlacementStatus FIRM
+    }
+}
+
+# Cut rows under the macros
+cut_rows -halo_width_x $::env(FRC_MACRO_HALO) -halo_width_y $::env(FRC_MACRO_HALO)
+
+# Place the pins
+source flow/pins.tcl
+
+write_db $::env(FRC_OUTPUT)

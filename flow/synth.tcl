@@ -1,0 +1,44 @@
+# frc_interp synthesis
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Elaborate and flatten
+synth -flatten -top $::env(DESIGN_NAME) -run :fine \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $::env(DESIGN_NAME) -run fine:
+chformal -remove
+delete t:\$print
+opt -purge
+
+# Map latches
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Name flops after their registers
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Map flops
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# Map logic for area
+abc {*}$abc_args
+splitnets
+opt_clean -purge
+
+# Tie constants
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# Check and report
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+# Write netlist
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
