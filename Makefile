@@ -16,6 +16,7 @@ KLAYOUT ?= klayout
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(abspath $(FLOW_BUILD))/orfs NUM_CORES=$(FLOW_THREADS) FRC_RTL_DIR=$(FRC_RTL_DIR)
 ORFS_RESULTS = $(abspath $(FLOW_BUILD))/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+FLOW_SYNTH = $(FLOW_BUILD)/results/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 STAMP = python3 flow/stamp.py
 FLOW_INPUTS = flow/open.tcl $(SDC_FILE) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl
 
@@ -23,7 +24,7 @@ FLOW_INPUTS = flow/open.tcl $(SDC_FILE) $(FRC_SHIFT_SDC) constraints/frc_interp_
 .PHONY: flow-check flow-picture flow-outline flow-test ci-flow flow-clean
 
 flow: flow-detail flow-check flow-picture
-flow-synth: $(FLOW_BUILD)/1_synth.v
+flow-synth: $(FLOW_SYNTH)
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-scan: $(FLOW_BUILD)/3_scan.odb
 flow-pdn: $(FLOW_BUILD)/4_pdn.odb
@@ -36,12 +37,13 @@ flow-detail: $(FLOW_BUILD)/8_detail_place.odb
 $(FLOW_BUILD)/stamps/1_synth: FORCE
 	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/config.mk $(SDC_FILE) constraints/frc_interp_common.tcl +FRC_RTL_DIR
 
-$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/1_synth
+$(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@echo "== synthesis from $(FRC_RTL_DIR)"
 	@mkdir -p $(FLOW_BUILD)/logs
 	@$(ORFS) clean_synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1
 	@$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v >> $(FLOW_BUILD)/logs/1_synth.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	@mkdir -p $(dir $@)
 	@cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	@grep -E "Chip area|cells$$" $(FLOW_BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt | head -2
 
@@ -60,7 +62,7 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1)
 	@grep -h "^== " $(FLOW_BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call flow_stage,2_floorplan,$(FLOW_BUILD)/1_synth.v,flow/floorplan.tcl,flow/pins.tcl))
+$(eval $(call flow_stage,2_floorplan,$(FLOW_SYNTH),flow/floorplan.tcl,flow/pins.tcl))
 $(eval $(call flow_stage,3_scan,$(FLOW_BUILD)/2_floorplan.odb,flow/scan_replace.tcl,))
 $(eval $(call flow_stage,4_pdn,$(FLOW_BUILD)/3_scan.odb,flow/pdn.tcl,))
 $(eval $(call flow_stage,5_global_place,$(FLOW_BUILD)/4_pdn.odb,flow/global_place.tcl,))

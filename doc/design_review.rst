@@ -5,8 +5,7 @@ The plan was reviewed before design work by reading it against the
 specification and working concrete cases through it step by step. Each row
 below is a fault that was shown with a failing case, the fix that the design
 plan now carries, and the bench run or flow run that shows the fix at work.
-Bench runs are named by their plusargs (``test=NAME``) and are described in
-``tb/README.rst``.
+Bench runs are named by their plusargs (``test=NAME``, see design.json).
 
 First review
 ------------
@@ -14,23 +13,23 @@ First review
 =====  ========  ==============================================================  ==============================================================  ==========================
 id     severity  failing case                                                    fix                                                             covered by
 =====  ========  ==============================================================  ==============================================================  ==========================
-R1     serious   At ``T = 3`` a centred tap group over a zero vector at x = 80   A group starts at byte ``9 - T`` or lower of its first word and   ``test=offsets``
+R1     serious   At ``T = 3`` a centred tap group over a zero vector at x = 80   A group starts at byte ``9 - T`` or lower of its first word and   ``test=taps``  
                  needs pixels 79 to 88, which lie in words 9, 10 and 11. Words   moves to the nearest start that keeps the candidate among its
                  9 and 11 share a macro, so one read can't return them.          taps. Plan and model share the rule.
 R2     serious   Six distinct candidates read 96 words a block per macro, all    Each spatial candidate is paired with an update inside the same  ``test=workload``
                  96 port cycles, and a new column needs 16 more. Every slot      16 pixels or one line away, scored from one held read. A block
                  stretches to 56 cycles.                                         reads at most 34 times per macro.
-R3     serious   The ring holds 32 columns and two blocks reach 33. A column     Reach is 31 columns after clamping, the next column goes into     ``test=offsets``
+R3     serious   The ring holds 32 columns and two blocks reach 33. A column     Reach is 31 columns after clamping, the next column goes into     ``test=taps``  
                  written early overwrites one still read, one written late is    the one free slot, and a block starts only when its newest
                  read stale.                                                     column is complete. Rows overlap with no extra cycles.
 R4     serious   With the output running the estimator is paced to 128 cycles    The estimator counts its own work cycles (``WORK_CYCLES``),       ``test=workload``
                  a block, so a mean over the run reads 120 to 128 against 48.    leaving out held and starved cycles. Held cycles are printed.
-R5     serious   A ready registered at the pin is one cycle late, so with        An output stream's ready drives its output register's load        ``test=streams``
+R5     serious   A ready registered at the pin is one cycle late, so with        An output stream's ready drives its output register's load        ``test=random`` 
                  ``pix_ready`` high, low, high, high, a pair is lost and the     enable directly with a two-entry stage behind it. Input skid
                  next one sent twice.                                            buffers hold the word accepted after ready falls.
 R6     serious   After a one-cycle core reset at full request rate, responses    Responses in the first four edges after the core reset ends are   ``test=core_reset``
                  to requests from before the reset arrive and shift the line.    dropped. The interface specification states the window.
-R7     serious   After two configuration writes the toggles are equal again,     After a core reset the core asks for a reload and waits for it.   ``test=reg_reset``,
+R7     serious   After two configuration writes the toggles are equal again,     After a core reset the core asks for a reload and waits for it.   ``test=domain_reset``,
                  so a core-only reset never reloads and the registers read       After a register reset the defaults go to the core as one         ``test=core_reset``
                  back values the core is not using.                              transfer.
 R8     serious   The late occlusion rule needs both neighbours' vectors. In      The cross-check reads ``b + 1`` ahead and writes ``b - 1`` late   ``test=edges``
@@ -39,7 +38,7 @@ R8     serious   The late occlusion rule needs both neighbours' vectors. In     
 R9     serious   Reading the checked vector on every pixel pair leaves the       The compensator reads each checked vector once per block and      ``test=workload``
                  cross-check's 80 writes a row no free cycle: 1.008 cycles a     line and prefetches the next.
                  pair.
-M1     minor     The first block of a row took the other eye's last winner as    The first block of a row uses the block above.                    ``test=offsets``
+M1     minor     The first block of a row took the other eye's last winner as    The first block of a row uses the block above.                    ``test=taps``  
                  its left candidate.
 M2     minor     An odd half vector starts the reference pair on an odd pixel.   The interface specification states the chroma of an odd pair.     ``test=edges``
 M3     minor     Configuration taken at one frame start reached units still      Only the cross-check uses configuration, and it takes it when     ``test=regs``
@@ -62,18 +61,18 @@ Second review
 =====  ========  ==============================================================  ==============================================================  ==========================
 id     severity  failing case                                                    fix                                                             covered by
 =====  ========  ==============================================================  ==============================================================  ==========================
-S1     serious   An object moving right from x = 100 to 104 wins vector -4, and  A vector is the displacement from the current block to its       ``test=moving``
+S1     serious   An object moving right from x = 100 to 104 wins vector -4, and  A vector is the displacement from the current block to its       not tested yet
                  a compensator that reads prior at position minus the half       match. The prior frame is read at position plus the half vector
                  vector and current at position plus it misses the object.      and the current frame at position minus it.
                  A model from the same sentences agrees, so only an
                  independently computed picture shows it.
-S2     serious   A register reset alone cleared the core-side crossing flops     Each end of a crossing is cleared by its own domain's reset       ``test=reg_reset``
+S2     serious   A register reset alone cleared the core-side crossing flops     Each end of a crossing is cleared by its own domain's reset       ``test=domain_reset``
                  asynchronously, so the core's load enable could pulse at an     only. The core takes data two edges after it sees a toggle
                  edge while the data was also being reset.                       change, when the reset data is already stable.
 S3     serious   After a core-only reset in mid-frame the block restarted at     The fill and temporal streams carry a frame start mark. After a   ``test=core_reset``
                  block 0 while the sources went on with row 10, and the          core reset both are dropped up to the mark, and the first
                  temporal vectors stayed misaligned for good.                    finished vector carries the mark.
-S4     serious   Block 79 reached columns 80 to 94, which hold the next row      The reach is cut to the picture's columns of the block's own      ``test=offsets``
+S4     serious   Block 79 reached columns 80 to 94, which hold the next row      The reach is cut to the picture's columns of the block's own      ``test=taps``  
                  (the other eye), so a +8 candidate could match the wrong eye.   row before clamping.
 S5     minor     "Left neighbour" could mean the estimated or the checked        The left neighbour is the checked vector in the output            ``test=edges``
                  vector, and the hardware keeps only the checked one.            register, the right neighbour the estimated one.

@@ -236,7 +236,7 @@ module sad_engine #(
     reg  [8:0]  pair_sum [0:4*TAPS-1];
     reg         difference_valid;
     reg  [6:0]  difference_flags;
-    integer index;
+    integer difference_index;
 
     clock_gate u_difference_gate (
         .clk(clk),
@@ -246,8 +246,8 @@ module sad_engine #(
     );
 
     always @(posedge difference_clock) begin
-        for (index = 0; index < 4*TAPS; index = index + 1)
-            pair_sum[index] <= pair_sum_next[index];
+        for (difference_index = 0; difference_index < 4*TAPS; difference_index = difference_index + 1)
+            pair_sum[difference_index] <= pair_sum_next[difference_index];
         difference_flags <= shift_flags;
     end
 
@@ -270,12 +270,15 @@ module sad_engine #(
     reg  [10:0] tap_sum [0:TAPS-1];
     reg  [13:0] accumulator0 [0:TAPS-1];
     reg  [13:0] accumulator1 [0:TAPS-1];
+    integer     sum_tap;
+    integer     tap0;
+    integer     tap1;
     wire        accumulator0_clock;
     wire        accumulator1_clock;
 
     always @(*) begin
-        for (tap = 0; tap < TAPS; tap = tap + 1)
-            tap_sum[tap] = ({2'b00, pair_sum[4*tap]} + {2'b00, pair_sum[4*tap+1]}) + ({2'b00, pair_sum[4*tap+2]} + {2'b00, pair_sum[4*tap+3]});
+        for (sum_tap = 0; sum_tap < TAPS; sum_tap = sum_tap + 1)
+            tap_sum[sum_tap] = ({2'b00, pair_sum[4*sum_tap]} + {2'b00, pair_sum[4*sum_tap+1]}) + ({2'b00, pair_sum[4*sum_tap+2]} + {2'b00, pair_sum[4*sum_tap+3]});
     end
 
     clock_gate u_accumulator0_gate (
@@ -293,20 +296,20 @@ module sad_engine #(
     );
 
     always @(posedge accumulator0_clock) begin
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin
+        for (tap0 = 0; tap0 < TAPS; tap0 = tap0 + 1) begin
             if (difference_first)
-                accumulator0[tap] <= {3'b000, tap_sum[tap]};
+                accumulator0[tap0] <= {3'b000, tap_sum[tap0]};
             else
-                accumulator0[tap] <= accumulator0[tap] + {3'b000, tap_sum[tap]};
+                accumulator0[tap0] <= accumulator0[tap0] + {3'b000, tap_sum[tap0]};
         end
     end
 
     always @(posedge accumulator1_clock) begin
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin
+        for (tap1 = 0; tap1 < TAPS; tap1 = tap1 + 1) begin
             if (difference_first)
-                accumulator1[tap] <= {3'b000, tap_sum[tap]};
+                accumulator1[tap1] <= {3'b000, tap_sum[tap1]};
             else
-                accumulator1[tap] <= accumulator1[tap] + {3'b000, tap_sum[tap]};
+                accumulator1[tap1] <= accumulator1[tap1] + {3'b000, tap_sum[tap1]};
         end
     end
 
@@ -343,19 +346,21 @@ module sad_engine #(
 
     reg  [16:0] level0_entry [0:TAPS-1];
     reg  [16:0] level1_next [0:LEVEL1-1];
+    integer     entry_tap;
+    integer     level1_index;
 
     always @(*) begin
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin
+        for (entry_tap = 0; entry_tap < TAPS; entry_tap = entry_tap + 1) begin
             if (done_candidate[0])
-                level0_entry[tap] = {accumulator1[tap], tap[2:0]};
+                level0_entry[entry_tap] = {accumulator1[entry_tap], entry_tap[2:0]};
             else
-                level0_entry[tap] = {accumulator0[tap], tap[2:0]};
+                level0_entry[entry_tap] = {accumulator0[entry_tap], entry_tap[2:0]};
         end
-        for (index = 0; index < LEVEL1; index = index + 1) begin
-            if (2*index + 1 < TAPS)
-                level1_next[index] = lower(level0_entry[2*index], level0_entry[2*index+1]);
+        for (level1_index = 0; level1_index < LEVEL1; level1_index = level1_index + 1) begin
+            if (2*level1_index + 1 < TAPS)
+                level1_next[level1_index] = lower(level0_entry[2*level1_index], level0_entry[2*level1_index+1]);
             else
-                level1_next[index] = level0_entry[2*index];
+                level1_next[level1_index] = level0_entry[2*level1_index];
         end
     end
 
@@ -365,6 +370,7 @@ module sad_engine #(
     reg  [2:0]  level1_candidate;
     reg         level1_init;
     reg         level1_final;
+    integer     level1_store;
 
     clock_gate u_level1_gate (
         .clk(clk),
@@ -374,21 +380,22 @@ module sad_engine #(
     );
 
     always @(posedge level1_clock) begin
-        for (index = 0; index < LEVEL1; index = index + 1)
-            level1_entry[index] <= level1_next[index];
+        for (level1_store = 0; level1_store < LEVEL1; level1_store = level1_store + 1)
+            level1_entry[level1_store] <= level1_next[level1_store];
         level1_candidate <= done_candidate;
         level1_init <= done_init;
         level1_final <= done_final;
     end
 
     reg  [16:0] level2_next [0:LEVEL2-1];
+    integer     level2_index;
 
     always @(*) begin
-        for (index = 0; index < LEVEL2; index = index + 1) begin
-            if (2*index + 1 < LEVEL1)
-                level2_next[index] = lower(level1_entry[2*index], level1_entry[2*index+1]);
+        for (level2_index = 0; level2_index < LEVEL2; level2_index = level2_index + 1) begin
+            if (2*level2_index + 1 < LEVEL1)
+                level2_next[level2_index] = lower(level1_entry[2*level2_index], level1_entry[2*level2_index+1]);
             else
-                level2_next[index] = level1_entry[2*index];
+                level2_next[level2_index] = level1_entry[2*level2_index];
         end
     end
 
@@ -397,10 +404,11 @@ module sad_engine #(
     reg  [2:0]  level2_candidate;
     reg         level2_init;
     reg         level2_final;
+    integer     level2_store;
 
     always @(posedge clk) begin
-        for (index = 0; index < LEVEL2; index = index + 1)
-            level2_entry[index] <= level2_next[index];
+        for (level2_store = 0; level2_store < LEVEL2; level2_store = level2_store + 1)
+            level2_entry[level2_store] <= level2_next[level2_store];
         level2_candidate <= level1_candidate;
         level2_init <= level1_init;
         level2_final <= level1_final;

@@ -1,0 +1,376 @@
+# frc_interp floorplan check
+
+# Targets of the design plan's floorplan, scan and layer rules
+set target_aspect 1.6
+set target_notch_width 0.35
+set target_notch_height 0.40
+set target_utilization 0.52
+set utilization_limit 0.70
+set target_chains {clk_core 7 clk_reg 1}
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set pin_layers {Metal2 Metal3 Metal4 Metal5}
+set supply_layer TopMetal1
+set chip_layer TopMetal2
+set macro_plan {
+    u_disparity_window_0 MX west
+    u_disparity_window_1 R0 west
+    u_vector_row_0       MX west
+    u_vector_row_1       R0 west
+    u_motion_window_1    MX west
+    u_motion_window_0    R0 west
+    u_checked_vector_0   MX east
+    u_checked_vector_1   R0 east
+}
+set west_stack_order {
+    u_disparity_window_0 u_disparity_window_1 u_vector_row_0
+    u_vector_row_1 u_motion_window_1 u_motion_window_0
+}
+set pin_sides {
+    fill_*  west
+    tvec_*  west
+    fvec_*  west
+    ref_req_* notch_lower
+    ref_rsp_* notch_left
+    pix_*   east
+    *       south
+}
+
+set failures 0
+proc verdict {name problems} {
+    global failures
+    if {[llength $problems]} {
+        incr failures
+        puts "FAIL $name"
+        foreach problem [lrange $problems 0 19] {
+            puts "     $problem"
+        }
+        if {[llength $problems] > 20} {
+            puts "     and [expr {[llength $problems] - 20}] more"
+        }
+    } else {
+        puts "ok   $name"
+    }
+}
+
+# Read the design and the settings
+foreach variable {FRC_INPUT FRC_CORE_AREA FRC_ASPECT FRC_NOTCH_WIDTH FRC_NOTCH_HEIGHT FRC_UTILIZATION
+                  FRC_CORE_CHAINS FRC_REG_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                  FRC_PIN_LAYER_H FRC_PIN_LAYER_V FRC_SLOW_LIBS} {
+    if {![info exists ::env($variable)]} {
+        puts "FAIL setting $variable is not given (run through make)"
+        exit 1
+    }
+}
+if {![file exists $::env(FRC_INPUT)]} {
+    puts "FAIL $::env(FRC_INPUT) does not exist"
+    exit 1
+}
+foreach file $::env(FRC_SLOW_LIBS) {
+    read_liberty $file
+}
+read_db $::env(FRC_INPUT)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+puts "Checking $::env(FRC_INPUT)"
+
+# Hold the settings to the targets
+set problems {}
+foreach {variable target} [list FRC_ASPECT $target_aspect FRC_NOTCH_WIDTH $target_notch_width \
+                               FRC_NOTCH_HEIGHT $target_notch_height FRC_UTILIZATION $target_utilization \
+                               FRC_CORE_CHAINS [dict get $target_chains clk_core] \
+                               FRC_REG_CHAINS [dict get $target_chains clk_reg]] {
+    if {abs($::env($variable) - $target) > 1e-9} {
+        lappend problems "$variable is $::env($variable), the target is $target"
+    }
+}
+foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {$::env($variable) ni $signal_layers} {
+        lappend problems "$variable is $::env($variable), outside [lindex $signal_layers 0] to [lindex $signal_layers end]"
+    }
+}
+foreach variable {FRC_PIN_LAYER_H FRC_PIN_LAYER_V} {
+    if {$::env($variable) ni $pin_layers} {
+        lappend problems "$variable is $::env($variable), outside the pin layers $pin_layers"
+    }
+}
+verdict "settings" $problems
+
+# Outline from the area target and the aspect
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set width [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+set box_area [expr {$::env(FRC_CORE_AREA) / (1.0 - $target_notch_width * $target_notch_height)}]
+set expected_width [expr {sqrt($box_area * $target_aspect)}]
+set expected_height [expr {sqrt($box_area / $target_aspect)}]
+set problems {}
+if {abs($width - $expected_width) > 0.48 || abs($height - $expected_height) > 3.78} {
+    lappend problems [format "outline %.2f x %.2f um, the area target gives %.2f x %.2f um" \
+        $width $height $expected_width $expected_height]
+}
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$core xMin] != [$die xMin] || [$core yMin] != [$die yMin]
+    || [$core xMax] != [$die xMax] || [$core yMax] > [$die yMax]} {
+    lappend problems "core [$core xMin] [$core yMin] [$core xMax] [$core yMax] is not the die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+}
+verdict [format "outline %.2f x %.2f um, aspect %.3f" $width $height [expr {$width / $height}]] $problems
+
+# Notch from the outline
+# It is the upper right corner, placed on the site and row grid.
+set notch_x [expr {round($width * (1.0 - $target_notch_width) / 0.48) * 0.48}]
+set notch_y [expr {round($height * (1.0 - $target_notch_height) / 3.78) * 3.78}]
+set notch [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]]
+lassign $notch notch_left notch_bottom notch_right notch_top
+proc overlaps_notch {box} {
+    global notch_left notch_bottom notch_right notch_top
+    return [expr {[$box xMin] < $notch_right && [$box xMax] > $notch_left
+                  && [$box yMin] < $notch_top && [$box yMax] > $notch_bottom}]
+}
+proc covers_notch {box} {
+    global notch_left notch_bottom notch_right notch_top
+    return [expr {[$box xMin] <= $notch_left && [$box yMin] <= $notch_bottom
+                  && [$box xMax] >= $notch_right && [$box yMax] >= $notch_top}]
+}
+
+# Keep-outs on every layer of the notch
+set problems {}
+set placement_blocked 0
+foreach blockage [$block getBlockages] {
+    if {[covers_notch [$blockage getBBox]] && ![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        set placement_blocked 1
+    }
+}
+if {!$placement_blocked} {
+    lappend problems "no hard placement blockage covers the notch"
+}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $layer && [covers_notch [$obstruction getBBox]]} {
+            set blocked 1
+        }
+    }
+    if {!$blocked} {
+        lappend problems "no routing obstruction covers the notch on [$layer getName]"
+    }
+}
+foreach row [$block getRows] {
+    if {[overlaps_notch [$row getBBox]]} {
+        lappend problems "row [$row getName] reaches into the notch"
+    }
+}
+foreach instance [$block getInsts] {
+    if {[$instance isPlaced] && [overlaps_notch [$instance getBBox]]} {
+        lappend problems "[$instance getName] lies in the notch"
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[overlaps_notch $wire]} {
+                lappend problems "grid of [$net getName] reaches into the notch on [[$wire getTechLayer] getName]"
+                break
+            }
+        }
+    }
+}
+verdict [format "notch from (%.2f, %.2f) um kept out" $notch_x $notch_y] $problems
+
+# Utilization on the notched area
+set cell_area 0.0
+set macro_area 0.0
+foreach instance [$block getInsts] {
+    set master [$instance getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set notched_area [expr {$width * $height - ($notch_right - $notch_left) * double($notch_top - $notch_bottom) / ($dbu * $dbu)}]
+set utilization [expr {($cell_area + $macro_area) / $notched_area}]
+set problems {}
+if {$utilization > $utilization_limit} {
+    lappend problems [format "%.1f%% is over the limit of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
+}
+verdict [format "utilization %.1f%% of %.0f um2 notched core (%.0f um2 cells, %.0f um2 macros; outline target %.0f%% at synthesis)" \
+    [expr {100 * $utilization}] $notched_area $cell_area $macro_area [expr {100 * $target_utilization}]] $problems
+
+# Macros by the plan
+set problems {}
+set macros {}
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+        lappend macros $instance
+    }
+}
+if {[llength $macros] != [expr {[llength $macro_plan] / 3}]} {
+    lappend problems "[llength $macros] macros, the plan has [expr {[llength $macro_plan] / 3}]"
+}
+set grid [expr {[$tech getManufacturingGrid]}]
+set west_right 0
+set east_left [$die xMax]
+foreach {name orientation region} $macro_plan {
+    set instance [$block findInst "$name.u_macro"]
+    if {$instance eq "NULL"} {
+        lappend problems "$name.u_macro not found"
+        continue
+    }
+    set box [$instance getBBox]
+    if {![$instance isPlaced]} {
+        lappend problems "$name is not placed"
+        continue
+    }
+    if {[$instance getOrient] ni {R0 MX}} {
+        lappend problems "$name is [$instance getOrient], only R0 and MX keep the Metal4 supply pins upright"
+    } elseif {[$instance getOrient] ne $orientation} {
+        lappend problems "$name is [$instance getOrient], the plan turns its pins to the channel with $orientation"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        lappend problems "$name lies outside the die"
+    }
+    lassign [$instance getLocation] x y
+    if {$x % $grid || $y % $grid} {
+        lappend problems "$name at ($x, $y) is off the manufacturing grid"
+    }
+    if {$region eq "west"} {
+        set west_right [expr {max($west_right, [$box xMax])}]
+    } else {
+        set east_left [expr {min($east_left, [$box xMin])}]
+        if {[$box xMax] != [$die xMax]} {
+            lappend problems "$name is not flush with the east edge"
+        }
+    }
+}
+foreach first $macros {
+    foreach second $macros {
+        if {[$first getId] >= [$second getId]} {
+            continue
+        }
+        set a [$first getBBox]
+        set b [$second getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            lappend problems "[$first getName] overlaps [$second getName]"
+        }
+    }
+}
+set below 0
+foreach name $west_stack_order {
+    set instance [$block findInst "$name.u_macro"]
+    if {$instance ne "NULL"} {
+        if {[[$instance getBBox] yMin] < $below} {
+            lappend problems "$name is out of the west stack's order"
+        }
+        set below [[$instance getBBox] yMin]
+    }
+}
+set upper [$block findInst "u_checked_vector_1.u_macro"]
+if {$upper ne "NULL"} {
+    set strip [expr {($notch_bottom - [[$upper getBBox] yMax]) / double($dbu)}]
+    if {$strip < 30 || $strip > 40} {
+        lappend problems [format "u_checked_vector_1 lies %.1f um below the notch, not 30 to 40 um" $strip]
+    }
+}
+verdict "[llength $macros] macros placed by the plan" $problems
+
+# Room around the cross-check
+set problems {}
+set rooms 0
+foreach blockage [$block getBlockages] {
+    set density [$blockage getMaxDensity]
+    if {$density <= 0 || $density >= 100} {
+        continue
+    }
+    incr rooms
+    set box [$blockage getBBox]
+    if {[$box xMin] < $west_right || [$box xMax] > $east_left} {
+        lappend problems [format "the room at x %.0f to %.0f um leaves the middle region" \
+            [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    }
+}
+if {$rooms != 1} {
+    lappend problems "$rooms partial blockages, one is planned around u_cross_check"
+}
+verdict "room around the cross-check" $problems
+
+# Pins on their sides
+set problems {}
+set pins 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach {pattern side} $pin_sides {
+        if {[string match $pattern $name]} {
+            break
+        }
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        lappend problems "$name has no pin"
+        continue
+    }
+    foreach bpin $bpins {
+        foreach box [$bpin getBoxes] {
+            incr pins
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni $pin_layers} {
+                lappend problems "$name is on $layer"
+            }
+            switch $side {
+                south {set right [expr {[$box yMin] == [$die yMin]}]}
+                west {set right [expr {[$box xMin] == [$die xMin]}]}
+                east {set right [expr {[$box xMax] == [$die xMax] && [$box yMax] <= $notch_bottom}]}
+                notch_lower {set right [expr {[$box yMax] == $notch_bottom && [$box xMin] >= $notch_left}]}
+                notch_left {set right [expr {[$box xMax] == $notch_left && [$box yMin] >= $notch_bottom}]}
+            }
+            if {!$right} {
+                lappend problems "$name at ([$box xMin], [$box yMin]) is not on the $side edge"
+            }
+        }
+    }
+}
+verdict "$pins signal pins on their sides" $problems
+
+# Layers of wires and supply pins
+set problems {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![$net isSpecial]} {
+        foreach shape [odb::dbWire_getShapes? $wire] {}
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[[$box getTechLayer] getName] eq $chip_layer} {
+                lappend problems "[$net getName] has grid on $chip_layer"
+                break
+            }
+        }
+    }
+}
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        lappend problems "no $name supply pin"
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne $supply_layer} {
+                lappend problems "$name pin on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+}
+if {[$block getMaxRoutingLayer] > 0} {
+    set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+    if {$top ni $signal_layers} {
+        lappend problems "the database routes signals up to $top"
+    }
+}
+verdict "signals on [lindex $signal_layers 0] to [lindex $signal_layers end], supply pins on $supply_layer, nothing on $chip_layer" $problems

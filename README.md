@@ -30,7 +30,7 @@ this landing, runs named in the last column.
 Closed: the specification, interface and review table; the reference model;
 the full RTL at TAPS = 3 (all six units, register file, crossings, wrappers,
 all eight macros); the self-checking testbench, whose runs pass on the RTL
-except `test=domain_reset` (listed in `tb/pending`); synthesis through ORFS
+except `test=domain_reset` (listed in `signoff/pending`); synthesis through ORFS
 with the project's own script.
 
 Open: placement on the notched floorplan with the real RTL (the flow scripts
