@@ -340,10 +340,6 @@ verdict "$pins signal pins on their sides" $problems
 # Layers of wires and supply pins
 set problems {}
 foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial]} {
-        foreach shape [odb::dbWire_getShapes? $wire] {}
-    }
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[[$box getTechLayer] getName] eq $chip_layer} {
@@ -374,3 +370,144 @@ if {[$block getMaxRoutingLayer] > 0} {
     }
 }
 verdict "signals on [lindex $signal_layers 0] to [lindex $signal_layers end], supply pins on $supply_layer, nothing on $chip_layer" $problems
+
+# Scan chains once stitched
+# Each chain is traced from its scan input through the SCD and Q pins to its
+# scan output.
+set problems {}
+set chained [dict create]
+set chain_count [dict create clk_core 0 clk_reg 0]
+proc flop_clock {instance} {
+    set iterm [$instance findITerm CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+set scan_flops 0
+foreach instance [$block getInsts] {
+    if {[$instance findITerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+for {set index 0} {$index < 8} {incr index} {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        lappend problems "scan port $index is missing"
+        continue
+    }
+    set net [$scan_in getNet]
+    set clocks {}
+    set length 0
+    set last {}
+    while {$net ne "NULL"} {
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                if {$next ne {}} {
+                    lappend problems "chain $index forks at [$net getName]"
+                }
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq {}} {
+            break
+        }
+        if {[dict exists $chained [$next getName]]} {
+            lappend problems "chain $index loops at [$next getName]"
+            break
+        }
+        dict set chained [$next getName] $index
+        lappend clocks [flop_clock $next]
+        incr length
+        set last $next
+        set net [[$next findITerm Q] getNet]
+    }
+    if {!$length} {
+        lappend problems "chain $index is not stitched"
+        continue
+    }
+    if {[$scan_out getNet] ne $net} {
+        lappend problems "chain $index does not end on scan_out\[$index\]"
+    }
+    set domains [lsort -unique $clocks]
+    if {[llength $domains] != 1} {
+        lappend problems "chain $index mixes the clocks $domains"
+    } elseif {![dict exists $chain_count $domains]} {
+        lappend problems "chain $index runs on '$domains'"
+    } else {
+        dict incr chain_count $domains
+        set expected [expr {$index < [dict get $target_chains clk_core] ? "clk_core" : "clk_reg"}]
+        if {$domains ne $expected} {
+            lappend problems "chain $index runs on $domains, the constraints time it on $expected"
+        }
+    }
+    if {[string match *sync_stage1_reg [$last getName]]} {
+        lappend problems "chain $index ends on the synchronizer first stage [$last getName]"
+    }
+    puts "     chain $index: $length flops on $domains"
+}
+dict for {clock count} $target_chains {
+    if {[dict get $chain_count $clock] != $count} {
+        lappend problems "[dict get $chain_count $clock] chains on $clock, the target is $count"
+    }
+}
+if {[dict size $chained] != $scan_flops} {
+    lappend problems "[dict size $chained] of $scan_flops scan flops are in a chain"
+}
+verdict "scan chains: [dict size $chained] flops" $problems
+
+# Supply pins on the grid
+# Cells are legalised in this session only, because the rails reach a cell
+# only on its row.
+set problems {}
+foreach instance [$block getInsts] {
+    foreach iterm [$instance getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend problems "[$instance getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+set legal [expr {![catch {check_placement} message]}]
+if {!$legal} {
+    puts "     legalising a copy for the grid check"
+    detailed_placement
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend problems "$net: $message"
+    }
+}
+verdict "supply pins connected to the grid" $problems
+
+# Verdict
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"
