@@ -14,8 +14,8 @@ RTL (see What is open).
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit `HEAD` of
-this landing, runs named in the last column.
+The design is **not signed off**. Figures below come from commit 667ce50,
+with the runs named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
