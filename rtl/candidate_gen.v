@@ -92,7 +92,7 @@ module candidate_gen #(
     localparam signed [8:0] RIGHT_SPAN = RIGHT_REACH[8:0];
     localparam signed [8:0] LEFT_SPAN = TAP_COUNT[8:0];
 
-    // Tap group start, as a step back from the clamped position
+    // Step back to the tap group start
     function automatic [2:0] group_back;
         input [2:0] remainder;
         integer position;
@@ -155,7 +155,7 @@ module candidate_gen #(
         end
     endfunction
 
-    // Picture bounds relative to the block
+    // Bound the reach of a block
     function automatic [7:0] reach_low;
         input [6:0] column;
         begin
@@ -176,7 +176,7 @@ module candidate_gen #(
         end
     endfunction
 
-    // Temporal vector input
+    // Take temporal vectors
     reg         tvec_seek;
     reg         tvec_in_valid;
     reg  [24:0] tvec_in_data;
@@ -226,7 +226,7 @@ module candidate_gen #(
         end
     end
 
-    // Next block position
+    // Track the next block
     reg  [6:0]  next_column;
     reg  [6:0]  next_row;
     reg  [4:0]  next_ring;
@@ -260,7 +260,7 @@ module candidate_gen #(
         end
     end
 
-    // Temporal candidates of the next block
+    // Place the temporal candidates
     wire [23:0] temporal1;
     wire [23:0] temporal2;
     reg  [12:0] prep_motion0;
@@ -298,7 +298,7 @@ module candidate_gen #(
             prep_valid <= 1'b0;
     end
 
-    // Block start
+    // Start a block
     reg  [2:0]  rows_open;
     reg         started;
     wire        row_allowed;
@@ -324,7 +324,7 @@ module candidate_gen #(
         end
     end
 
-    // Slot counter
+    // Count slots
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_valid <= 1'b0;
@@ -343,7 +343,7 @@ module candidate_gen #(
 
     assign slot_row = (slot_number[5] | slot_number[4]) ? slot_number[3:1] : slot_number[2:0];
 
-    // Running block
+    // Load the running block
     reg  [6:0]  block_column;
     reg         block_eye;
     reg         block_row_odd;
@@ -395,7 +395,7 @@ module candidate_gen #(
         disparity_candidate1 <= prep_disparity1;
     end
 
-    // Vector row reads for the row above
+    // Read the row above
     wire        upper_issue;
     wire        left_issue;
     wire [6:0]  upper_column;
@@ -433,7 +433,7 @@ module candidate_gen #(
         end
     end
 
-    // Upper-right spatial and update candidates
+    // Place the upper-right candidates
     reg  [12:0] motion_candidate2;
     reg  [12:0] disparity_candidate2;
     reg  [12:0] motion_candidate3;
@@ -443,6 +443,8 @@ module candidate_gen #(
     reg         motion_upper3;
     reg         disparity_upper3;
 
+    // Update a placed candidate
+    // A horizontal update keeps the base word, so both groups come from one read even when the shift reaches 8 at one tap.
     function automatic [13:0] update;
         input [12:0] base;
         input signed [7:0] low;
@@ -496,7 +498,7 @@ module candidate_gen #(
         end
     end
 
-    // Winners at the candidate generator
+    // Register the winners
     wire        winners_valid;
     reg         left_ready;
     reg  [7:0]  motion_winner_x_held;
@@ -522,7 +524,7 @@ module candidate_gen #(
             left_ready <= winners_valid;
     end
 
-    // Finishing block
+    // Remember the finishing block
     reg  [6:0]  finish_column;
     reg         finish_eye;
     reg         finish_row_odd;
@@ -557,7 +559,7 @@ module candidate_gen #(
             finish_prior <= block_prior;
     end
 
-    // Left spatial and update candidates
+    // Place the left candidates
     reg  [12:0] motion_candidate4;
     reg  [12:0] disparity_candidate4;
     reg  [3:0]  motion_candidate5_y;
@@ -585,7 +587,7 @@ module candidate_gen #(
         end
     end
 
-    // Slot selection
+    // Select the candidate of each slot
     function automatic [16:0] select;
         input [5:0]  number;
         input [12:0] candidate0;
@@ -629,7 +631,7 @@ module candidate_gen #(
     assign {motion_slot_read, motion_slot_candidate, motion_slot_word, motion_slot_shift, motion_slot_y} = motion_select;
     assign {disparity_slot_read, disparity_slot_candidate, disparity_slot_word, disparity_slot_shift, disparity_slot_y} = disparity_select;
 
-    // Current-block row reads, three cycles behind the slot
+    // Read current-block rows three cycles behind the slot
     reg  [3:0]  row_pipe1;
     reg  [3:0]  row_pipe2;
     reg         row_last1;
@@ -656,7 +658,7 @@ module candidate_gen #(
         end
     end
 
-    // Vector row accesses
+    // Share the vector row macros
     reg         write_pending;
     wire [1:0]  own_read;
     wire [1:0]  own_write;
@@ -683,7 +685,7 @@ module candidate_gen #(
     assign vector_row1_address = own_read[1] ? read_address : (own_write[1] ? write_address : check_vr_address1);
     assign vector_row1_write_data = write_word;
 
-    // Block finished and row hand-off
+    // Hand off finished rows
     wire        write_issued;
     reg         row_written;
 
@@ -704,7 +706,7 @@ module candidate_gen #(
         end
     end
 
-    // Cycle classes, one cycle late to line up with the registered stream pins
+    // Classify each cycle one cycle late, in step with the registered stream pins
     reg         counted;
     reg         restart;
     reg         wait_held;
@@ -740,25 +742,32 @@ module candidate_gen #(
     assign held_now = wait_held;
     assign starved_now = ~wait_held & ((wait_fill & fill_starved) | (wait_temporal & tvec_starved));
 
-    // Charge the restart cycle after a wait to that wait, because the first slot issues one cycle after the release
+    // Charge the restart cycle after a wait to that wait, because the first slot issues one cycle after the release.
     assign held = restart ? last_held : held_now;
     assign starved = restart ? last_starved : starved_now;
 
-    // Status counters
+    // Count blocks, cycles and frames
+    reg         block_finished;
+    reg         frame_started;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            block_finished <= 1'b0;
+            frame_started <= 1'b0;
             block_count <= 32'd0;
             work_cycles <= 32'd0;
             held_cycles <= 32'd0;
             frame_count <= 8'd0;
         end else begin
-            if (write_issued)
+            block_finished <= write_issued;
+            frame_started <= start_block & (next_column == 7'd0) & (next_row == 7'd0);
+            if (block_finished)
                 block_count <= block_count + 32'd1;
             if (counted && !held && !starved)
                 work_cycles <= work_cycles + 32'd1;
             if (held)
                 held_cycles <= held_cycles + 32'd1;
-            if (start_block && next_column == 7'd0 && next_row == 7'd0)
+            if (frame_started)
                 frame_count <= frame_count + 8'd1;
         end
     end

@@ -51,7 +51,7 @@ module sad_engine #(
     localparam LEVEL1 = (TAPS + 1) / 2;
     localparam LEVEL2 = (LEVEL1 + 1) / 2;
 
-    // Slot decode
+    // Decode the slot
     wire [3:0]  slot_line;
     wire [4:0]  left_slot;
     wire [3:0]  right_half;
@@ -78,7 +78,7 @@ module sad_engine #(
     assign slot_position = {slot_word, 3'b000} + {4'b0000, slot_shift};
     assign slot_control = {left_in_macro1, slot_shift, slot_candidate, slot_first, slot_last, slot_init, slot_final};
 
-    // Address stage
+    // Register the window addresses
     reg         address_read;
     reg  [7:0]  address_macro0;
     reg  [7:0]  address_macro1;
@@ -101,7 +101,7 @@ module sad_engine #(
         address_control <= slot_control;
     end
 
-    // Candidate positions for the winner
+    // Keep candidate positions
     reg  [7:0]  position_x [0:5];
     reg  [3:0]  position_y [0:5];
 
@@ -112,7 +112,7 @@ module sad_engine #(
         end
     end
 
-    // Window writes between reads
+    // Pass window writes between reads
     wire        fill_even_in_macro1;
     wire [7:0]  fill_address_even;
     wire [7:0]  fill_address_odd;
@@ -132,7 +132,7 @@ module sad_engine #(
     assign window1_address = address_read ? address_macro1 : (fill_even_in_macro1 ? fill_address_even : fill_address_odd);
     assign window1_write_data = fill_even_in_macro1 ? fill_data_even : fill_data_odd;
 
-    // Control through the wrapper and macro
+    // Follow each slot through the macro
     reg         request_valid;
     reg         macro_valid;
     reg         capture_valid;
@@ -164,7 +164,8 @@ module sad_engine #(
 
     assign {capture_swap, capture_shift, capture_flags} = capture_control;
 
-    // Byte shifter
+    // Select the tap pixels
+    // A slot without a read uses the capture register as it stands, because the wrapper holds the last read data.
     wire [127:0] window_row;
     wire [3:0]   effective_shift;
     reg  [8*PIXELS-1:0] shifted_row;
@@ -207,7 +208,7 @@ module sad_engine #(
             shift_valid <= capture_valid;
     end
 
-    // Absolute differences and pair sums
+    // Form absolute differences
     function automatic [7:0] absolute_difference;
         input [7:0] a;
         input [7:0] b;
@@ -266,7 +267,7 @@ module sad_engine #(
 
     assign {difference_candidate, difference_first, difference_last, difference_init, difference_final} = difference_flags;
 
-    // Paired accumulators
+    // Accumulate each tap
     reg  [10:0] tap_sum [0:TAPS-1];
     reg  [13:0] accumulator0 [0:TAPS-1];
     reg  [13:0] accumulator1 [0:TAPS-1];
@@ -313,7 +314,7 @@ module sad_engine #(
         end
     end
 
-    // Finished candidate
+    // Mark the finished candidate
     reg         done_valid;
     reg  [2:0]  done_candidate;
     reg         done_init;
@@ -332,7 +333,7 @@ module sad_engine #(
         done_final <= difference_final;
     end
 
-    // Least cost of the candidate, lower tap on a tie
+    // Find the least cost of a candidate
     function automatic [16:0] lower;
         input [16:0] a;
         input [16:0] b;
@@ -443,7 +444,8 @@ module sad_engine #(
         end
     end
 
-    // Block winner, lower candidate then lower tap on a tie
+    // Keep the block winner
+    // Compare cost, candidate and tap as one number, so a tie goes to the lower candidate even when a pair finishes the higher one first.
     reg  [13:0] best_cost;
     reg  [2:0]  best_candidate;
     reg  [2:0]  best_tap;

@@ -41,7 +41,7 @@ module window_fill (
     localparam MODE_COLUMNS = 2'd1;
     localparam MODE_RUN = 2'd2;
 
-    // Input buffer beside the pins
+    // Buffer words beside the pins
     reg         input_write;
     reg         input_read;
     reg  [1:0]  input_full;
@@ -116,7 +116,7 @@ module window_fill (
     assign word_data = input_read ? input_data1 : input_data0;
     assign {word_mark, word_kind} = input_read ? input_tag1 : input_tag0;
 
-    // Stream position after reset
+    // Seek the stream after reset
     reg  [1:0]  mode;
     reg  [3:0]  motion_line;
     reg  [4:0]  motion_ring;
@@ -130,7 +130,7 @@ module window_fill (
     assign columns_in = (motion_ring == 5'd16) & (motion_line == 4'd0) & (disparity_ring == 5'd16) & (disparity_line == 4'd0);
     assign running = (mode == MODE_RUN) | ((mode == MODE_COLUMNS) & columns_in);
 
-    // Word routing
+    // Route each word
     wire        motion_room;
     wire        disparity_room;
     wire        row_room;
@@ -169,10 +169,12 @@ module window_fill (
         end
     end
 
-    // Window queues
-    // Hold four line pairs per window. Slots 0 to 15 of every block read, so the
-    // stream must be absorbed for 16 cycles to keep a block every 48 cycles.
-    localparam ENTRIES = 4;
+    // Queue window words
+    // Four line pairs are held per window, because slots 0 to 15 of every block read
+    // and the stream must be absorbed for those 16 cycles to keep a block every 48 cycles.
+    localparam integer ENTRIES = 4;
+    localparam integer LAST = ENTRIES - 1;
+    localparam [1:0] LAST_ENTRY = LAST[1:0];
 
     wire [1:0]  push;
     wire [3:0]  push_line [0:1];
@@ -271,6 +273,7 @@ module window_fill (
             assign ahead[window] = columns_ahead;
 
             // Count columns against blocks
+            // Start the credit at 17, because column J may be written once block J - 17 has done its reads.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     write_entry <= 2'd0;
@@ -279,9 +282,9 @@ module window_fill (
                     columns_ahead <= 6'd0;
                 end else begin
                     if (push[window] && push_line[window][0])
-                        write_entry <= (write_entry == ENTRIES - 1) ? 2'd0 : write_entry + 2'd1;
+                        write_entry <= (write_entry == LAST_ENTRY) ? 2'd0 : write_entry + 2'd1;
                     if (grant[window])
-                        read_entry <= (read_entry == ENTRIES - 1) ? 2'd0 : read_entry + 2'd1;
+                        read_entry <= (read_entry == LAST_ENTRY) ? 2'd0 : read_entry + 2'd1;
                     credit <= credit + {5'd0, block_done} - {5'd0, column_done};
                     columns_ahead <= columns_ahead + {5'd0, column_done} - {5'd0, block_start};
                 end
@@ -302,7 +305,7 @@ module window_fill (
     assign disparity_fill_data_even = head_even[1];
     assign disparity_fill_data_odd = head_odd[1];
 
-    // Current-block buffer, one bank a block
+    // Store current-block rows, one bank a block
     reg  [2:0]  row_index;
     reg         row_bank;
     reg         done_bank;
@@ -366,7 +369,7 @@ module window_fill (
         current_data <= block_rows[current_row];
     end
 
-    // Block may start
+    // Report a block that may start
     assign columns_needed = (next_column > 7'd64) ? 6'd16 - {2'b00, next_column[3:0]} : 6'd16;
     assign block_ready = (banks_ready != 2'd0) & (ahead[0] >= columns_needed) & (ahead[1] >= columns_needed);
 
