@@ -35,7 +35,7 @@ flow-detail: $(FLOW_BUILD)/8_detail_place.odb
 
 # Synthesis
 $(FLOW_BUILD)/stamps/1_synth: FORCE
-	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/config.mk $(SDC_FILE) constraints/frc_interp_common.tcl +FRC_RTL_DIR
+	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/config.mk +FRC_RTL_DIR
 
 $(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@echo "== synthesis from $(FRC_RTL_DIR)"

@@ -103,7 +103,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # synchronized toggle (check_config in the core, the snapshots on the register
 # side). Bound the data to one core period instead of timing it to the other
 # clock.
-set crossing_ends [get_pins {*.sync_stage1_reg/D *.check_config*_reg/D *.snapshot_*_reg/D}]
+set crossing_ends [get_pins {*sync_stage1_reg/D *check_config*_reg/D *snapshot_*_reg/D}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $crossing_ends
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to $crossing_ends
 # The synchronizers and the handshake hold the sampled value, so a hold check across the crossing is meaningless.

@@ -69,5 +69,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Timing reports
+# Timing repair and reports
+export FRC_SETUP_MARGIN = 0.3
 export FRC_SLACK_TARGET = -0.38

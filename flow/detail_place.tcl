@@ -5,6 +5,11 @@ source flow/open.tcl
 # Legalise and improve
 detailed_placement
 optimize_mirroring
+
+# Repair what legalisation cost and legalise again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -match_cell_footprint
+detailed_placement
 check_placement -verbose
 
 # Check the supply connections of every cell

@@ -24,6 +24,11 @@ foreach port {scan_en scan_mode} {
 estimate_parasitics -placement
 repair_design -match_cell_footprint
 
+# Repair setup
+# Hold waits for the clock tree, so only setup is repaired here. The margin
+# covers what legalisation costs.
+repair_timing -setup -setup_margin $::env(FRC_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint
+
 source flow/report_timing.tcl
 
 write_db $::env(FRC_OUTPUT)
