@@ -1262,8 +1262,45 @@ module frc_interp_tb;
     check_snapshots(source_end[1], 1);
   endtask
 
+  // Read STATUS and compare the fields that are known (-1 for any value)
+  task automatic status_expect(input int loaded, input int busy, input int frames, input string when,
+                               output logic [31:0] value);
+    reg_read(REG_STATUS, value);
+    if (value[31:16] !== 16'd0 || value[7:2] !== 6'd0)
+      fail($sformatf("STATUS %08h %s: unused bits set", value, when));
+    if (loaded >= 0 && value[0] !== 1'(loaded))
+      fail($sformatf("STATUS %08h %s: bit 0 (configuration loaded) reads %b, expected %0d", value, when, value[0], loaded));
+    if (busy >= 0 && value[1] !== 1'(busy))
+      fail($sformatf("STATUS %08h %s: bit 1 (transfer in flight) reads %b, expected %0d", value, when, value[1], busy));
+    if (frames >= 0 && value[15:8] !== 8'(frames))
+      fail($sformatf("STATUS %08h %s: frame pairs %0d, expected %0d", value, when, value[15:8], frames));
+  endtask
+
+  // Follow STATUS from the end of a core reset until the reload has landed
+  task automatic wait_reload_after_core_reset();
+    logic [31:0] value;
+    bit loaded;
+    loaded = 1'b0;
+    for (int i = 0; i < 100; i++) begin
+      status_expect(-1, -1, -1, "after the core reset", value);
+      if (!value[0] && !value[1])
+        fail($sformatf("STATUS %08h after the core reset: no configuration and no transfer in flight", value));
+      if (loaded && !value[0])
+        fail($sformatf("STATUS %08h after the core reset: bit 0 fell again", value));
+      if (!value[0] && value[15:8] !== 8'd0)
+        fail($sformatf("STATUS %08h after the core reset: frame pairs counted before the reload", value));
+      loaded |= value[0];
+      if (value[0] && !value[1]) begin
+        $display("[%0t] reload landed after the core reset, STATUS %08h", $time, value);
+        return;
+      end
+    end
+    fail("reload after the core reset did not land");
+  endtask
+
   task automatic run_domain_reset();
     logic [31:0] value;
+    logic [31:0] count_before;
     int edges;
     longint reset_end_cycle;
     write_check(test_value[0]);
@@ -1274,6 +1311,9 @@ module frc_interp_tb;
     write_check(test_value[1]);
     write_check(test_value[2]);
     wait_pairs(0, 2000);
+    repeat (20) @(negedge clk_reg);
+    status_expect(1, 0, 1, "before the register reset", value);
+    reg_read(REG_BLOCK_COUNT, count_before);
 
     // hold a read of ID across a register reset
     @(negedge clk_reg);
@@ -1302,8 +1342,16 @@ module frc_interp_tb;
     @(negedge clk_reg);
     while (reg_ack !== 1'b0)
       @(negedge clk_reg);
+
+    // the core kept its configuration and its counts
+    status_expect(1, -1, -1, "after the register reset", value);
     reg_expect(REG_CHECK, CHECK_RESET, "CHECK after the register reset");
     wait_configuration();
+    repeat (8) @(negedge clk_reg);
+    status_expect(1, 0, 1, "once the snapshot is renewed after the register reset", value);
+    reg_read(REG_BLOCK_COUNT, value);
+    if (value == 32'd0 || value < count_before)
+      fail($sformatf("BLOCK_COUNT %0d after the register reset, %0d before it", value, count_before));
 
     // even number of writes, then a long core reset
     write_check(test_value[3]);
@@ -1312,12 +1360,13 @@ module frc_interp_tb;
     wait_pairs(0, 6000);
     assert_core_reset();
     repeat (8) @(negedge clk_reg);
-    reg_read(REG_STATUS, value);
-    if (value !== 32'd0)
-      fail($sformatf("STATUS %08h during the core reset", value));
+    for (int i = 0; i < 3; i++)
+      status_expect(0, 1, 0, "during the core reset", value);
     reg_expect(REG_BLOCK_COUNT, 32'd0, "BLOCK_COUNT during the core reset");
     reg_expect(REG_WORK_CYCLES, 32'd0, "WORK_CYCLES during the core reset");
     reg_expect(REG_HELD_CYCLES, 32'd0, "HELD_CYCLES during the core reset");
+    reg_expect(REG_CHECK, test_value[4], "CHECK during the core reset");
+    status_expect(0, 1, 0, "late in the core reset", value);
     release_core_reset();
     wait_core_reset_end();
     reset_end_cycle = cycle;
@@ -1325,7 +1374,7 @@ module frc_interp_tb;
       report_first_transfers(reset_end_cycle);
     join_none
     reg_expect(REG_CHECK, test_value[4], "CHECK in the first cycle after the core reset");
-    wait_configuration();
+    wait_reload_after_core_reset();
     wait_all_output();
     check_snapshots(source_end[1], 1);
   endtask
