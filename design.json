@@ -57,7 +57,9 @@
       "+test=random +seed=2",
       "+test=core_reset +seed=1",
       "+test=domain_reset +seed=1",
-      "+test=frame +seed=1"
+      "+test=frame +seed=1",
+      "+test=moving_object +seed=1",
+      "+test=inconsistent +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -60,12 +60,23 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+# A formula texture is base + ax (u >> sx) + ay (v >> sy) + q u^2 + 64 channel,
+# with (u, v) taken from the object's origin
+class Formula:
+    def __init__(self, ax=0, sx=0, ay=0, sy=0, q=0):
+        self.ax, self.sx, self.ay, self.sy, self.q = ax, sx, ay, sy, q
+
+    def word(self):
+        return (1 << 31) | self.ax | (self.sx << 8) | (self.sy << 12) | (self.ay << 16) | (self.q << 24)
+
+
 class SceneObject:
     def __init__(self, x0=0, y0=0, vx=0, vy=0, width=0, height=0, dx=0,
-                 seed=1, base=0, spread=255, grain=0):
+                 seed=1, base=0, spread=255, grain=0, formula=None):
         self.x0, self.y0, self.vx, self.vy = x0, y0, vx, vy
         self.width, self.height, self.dx = width, height, dx
         self.seed, self.base, self.spread, self.grain = seed, base, spread, grain
+        self.formula = formula
 
     # Time t2 counts half frames, so t2 = 2 t for frame t
     def origin(self, t2, eye):
@@ -81,7 +92,7 @@ class SceneObject:
                 self.dx & MASK32,
                 self.seed,
                 self.base | (self.spread << 8) | (self.grain << 16),
-                0]
+                self.formula.word() if self.formula else 0]
 
 
 def render(objects, t2, eye, xs, ys, channel):
@@ -100,6 +111,11 @@ def render(objects, t2, eye, xs, ys, channel):
         if not sel.any():
             continue
         ox, oy = obj.origin(t2, eye)
+        if obj.formula:
+            f = obj.formula
+            u, v = xs[sel] - ox, ys[sel] - oy
+            value[sel] = (obj.base + f.ax * (u >> f.sx) + f.ay * (v >> f.sy) + f.q * u * u + 64 * channel) & 255
+            continue
         u = (xs[sel] - ox) >> obj.grain
         v = (ys[sel] - oy) >> obj.grain
         h = hash3(u, v, obj.seed * 4 + channel).astype(np.int64)
@@ -606,6 +622,23 @@ def edge_tvec(rng, objects, frame, start, end):
     return words
 
 
+def inconsistent_tvec(start, end):
+    words = []
+    for k in range(start, end):
+        row, n = divmod(k, BLOCK_COLUMNS)
+        prior = 0
+        if row % 2 == 0 and n == 40:
+            prior = -128
+        elif row % 2 == 0 and n == 41:
+            prior = -127
+        first = make_vector(0, 0, prior, 0)
+        second = make_vector(0, 0, 24, 1)
+        if k == 0:
+            first |= 1 << 24
+        words += [first, second]
+    return words
+
+
 def build_cases():
     cases = {}
 
@@ -666,6 +699,15 @@ def build_cases():
          Source(1, 0, 320, flags=SOURCE_WAITS_FOR_OUTPUT, tvec="previous")],
         [Output(0, 0x0A4), Output(1, CHECK_RESET)],
         values=[0x0A4, 0xF1F], cycle_limit=1400000)
+
+    # On a flat picture every winner is temporal 1 at its group start, so
+    # left blocks 40 and 41 estimate disparity -119 against a prior -128 and
+    # -127, and both fail the check. The labels of the pair then depend on
+    # which neighbour vector the depth order takes.
+    cases["inconsistent"] = Case(
+        "inconsistent", [SceneObject(base=128, spread=0)],
+        [Source(0, 0, 160, tvec=inconsistent_tvec(0, 160))],
+        [Output(0, 0x226)], cycle_limit=60000)
     return cases
 
 

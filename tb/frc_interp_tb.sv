@@ -14,6 +14,7 @@ module frc_interp_tb;
   localparam int OBJECT_BASE = 16;
   localparam int SOURCE_BASE = 80;
   localparam int OUTPUT_BASE = 112;
+  localparam int TYPED_VECTOR_BASE = 32768;
   localparam int MAX_SEGMENTS = 4;
   localparam int MAX_OBJECTS = 8;
   localparam int QUEUE_SIZE = 8192;
@@ -129,6 +130,7 @@ module frc_interp_tb;
   int object_base [MAX_OBJECTS];
   int object_spread [MAX_OBJECTS];
   int object_grain [MAX_OBJECTS];
+  logic [31:0] object_formula [MAX_OBJECTS];
 
   // Segments
   int source_count = 0;
@@ -146,6 +148,12 @@ module frc_interp_tb;
   int output_fvec [MAX_SEGMENTS];
   logic [31:0] output_checksum [MAX_SEGMENTS];
   logic [31:0] test_value [6];
+
+  // Typed cases
+  bit typed_case = 1'b0;
+  logic [31:0] typed_pixel [longint];
+  int typed_total = 0;
+  int typed_seen = 0;
 
   // Stream behaviour
   int fill_gap_percent = 0;
@@ -210,6 +218,16 @@ module frc_interp_tb;
 
   function automatic int texture(input int slot, input int index, input int x, input int y, input int channel);
     logic [31:0] h;
+    logic [31:0] f;
+    int u;
+    int v;
+    f = object_formula[index];
+    if (f[31]) begin
+      u = x - origin_x[slot][index];
+      v = y - origin_y[slot][index];
+      return (object_base[index] + int'(f[7:0]) * (u >>> f[11:8]) + int'(f[23:16]) * (v >>> f[15:12])
+              + int'(f[27:24]) * u * u + 64 * channel) & 255;
+    end
     h = hash3((x - origin_x[slot][index]) >>> object_grain[index], (y - origin_y[slot][index]) >>> object_grain[index],
               object_seed[index] * 4 + channel);
     return (object_base[index] + int'((h >> 8) & object_spread[index])) & 255;
@@ -263,6 +281,42 @@ module frc_interp_tb;
     return (draw(stream) % 100) < percent;
   endfunction
 
+  // Expand vector runs (first block, last block, word) and index the typed pixels
+  function automatic void load_typed_outputs();
+    int base;
+    int first;
+    int last;
+    int eye;
+    int line;
+    int x;
+    longint index;
+    for (int o = 0; o < output_count; o++) begin
+      base = output_fvec[o];
+      output_fvec[o] = TYPED_VECTOR_BASE + o * BLOCKS_PER_PAIR;
+      for (int k = 0; k < output_rows[o] * BLOCKS_PER_ROW_PAIR; k++)
+        data[output_fvec[o] + k] = 32'hFFFFFFFF;
+      for (int i = 0; i < int'(data[OUTPUT_BASE + 8 * o + 7]); i++) begin
+        first = int'(data[base + 3 * i]);
+        last = int'(data[base + 3 * i + 1]);
+        for (int k = first; k <= last; k++)
+          data[output_fvec[o] + k] = data[base + 3 * i + 2];
+      end
+      for (int k = 0; k < output_rows[o] * BLOCKS_PER_ROW_PAIR; k++)
+        if (data[output_fvec[o] + k] === 32'hFFFFFFFF)
+          fail($sformatf("typed case: no vector for block %0d", k));
+      base = int'(data[OUTPUT_BASE + 8 * o + 5]);
+      for (int i = 0; i < int'(data[OUTPUT_BASE + 8 * o + 6]); i++) begin
+        eye = int'(data[base + 4 * i]);
+        line = int'(data[base + 4 * i + 1]);
+        x = int'(data[base + 4 * i + 2]);
+        index = longint'(line / 16) * PAIRS_PER_EYE_ROW + eye * PAIRS_PER_EYE + (line % 16) * PAIRS_PER_LINE + x / 2;
+        typed_pixel[(longint'(o) << 32) + index] = data[base + 4 * i + 3];
+        typed_total++;
+      end
+    end
+    $display("typed case: %0d vector runs, %0d typed pixel pairs", data[OUTPUT_BASE + 7], typed_total);
+  endfunction
+
   // Load the case file
   task automatic load_case();
     string path;
@@ -293,6 +347,7 @@ module frc_interp_tb;
       object_base[k] = int'(data[OBJECT_BASE + 8 * k + 6][7:0]);
       object_spread[k] = int'(data[OBJECT_BASE + 8 * k + 6][15:8]);
       object_grain[k] = int'(data[OBJECT_BASE + 8 * k + 6][23:16]);
+      object_formula[k] = data[OBJECT_BASE + 8 * k + 7];
     end
     for (int s = 0; s < source_count; s++) begin
       source_frame[s] = int'(data[SOURCE_BASE + 8 * s]);
@@ -313,6 +368,9 @@ module frc_interp_tb;
         if (source_frame[s] == output_frame[o] && source_start[s] == 0)
           source_output[s] = o;
     end
+    typed_case = data[9][0];
+    if (typed_case)
+      load_typed_outputs();
     words = 0;
     for (int o = 0; o < output_count; o++)
       words += output_rows[o] * BLOCKS_PER_ROW_PAIR;
@@ -493,6 +551,8 @@ module frc_interp_tb;
     offset = 2 * (tvec_block - source_start[tvec_segment]) + tvec_index;
     if (source_tvec[tvec_segment] == -1)
       return formula_tvec(source_frame[tvec_segment], tvec_block, tvec_index);
+    if (source_flags[tvec_segment][2])
+      return data[source_tvec[tvec_segment] + tvec_index] | (32'(tvec_block == 0 && tvec_index == 0) << 24);
     return data[source_tvec[tvec_segment] + offset];
   endfunction
 
@@ -528,6 +588,8 @@ module frc_interp_tb;
   longint last_progress = 0;
   longint independent_object = 0;
   longint independent_background = 0;
+  int low_pairs = 0;
+  bit previous_low = 1'b0;
 
   function automatic int signed_field(input logic [31:0] word, input int low, input int bits);
     logic [31:0] value;
@@ -654,7 +716,9 @@ module frc_interp_tb;
     req_checksum = req_checksum + hash3(hash3(req_index, pixel, 32'(prior) | (32'(marks) << 24)), 32'(current), 32'h5A5A);
     req_index++;
     if (req_index == output_rows[req_segment] * PAIRS_PER_EYE_ROW) begin
-      if (req_checksum !== output_checksum[req_segment])
+      if (typed_case)
+        $display("[%0t] requests of frame pair %0d complete", $time, frame);
+      else if (req_checksum !== output_checksum[req_segment])
         fail($sformatf("bench expectation checksum %08h differs from the model's %08h",
                        req_checksum, output_checksum[req_segment]));
       else
@@ -720,6 +784,20 @@ module frc_interp_tb;
     if (pixel !== expected)
       fail($sformatf("in-between pair eye %0d x %0d line %0d on object %0d: %08h, scene at half time %08h",
                      eye, x, y, subject, pixel, expected));
+  endfunction
+
+  function automatic void check_typed_pixel(input int segment, input int index, input logic [31:0] pixel);
+    longint key;
+    key = (longint'(segment) << 32) + index;
+    if (!typed_pixel.exists(key))
+      return;
+    typed_seen++;
+    if (pixel !== typed_pixel[key])
+      fail($sformatf("pixel pair %0d (eye %0d line %0d x %0d): %08h, typed %08h", index,
+                     (index % PAIRS_PER_EYE_ROW) / PAIRS_PER_EYE, 16 * (index / PAIRS_PER_EYE_ROW) + (index % PAIRS_PER_EYE) / PAIRS_PER_LINE,
+                     2 * (index % PAIRS_PER_LINE), pixel, typed_pixel[key]));
+    else
+      $display("[%0t] pixel pair %0d matches the typed value %08h", $time, index, pixel);
   endfunction
 
   function automatic string vector_text(input logic [31:0] word);
@@ -851,6 +929,9 @@ module frc_interp_tb;
       return;
     end
     expected = expected_vector(fvec_segment, fvec_index);
+    if (fvec_data[25] && previous_low && fvec_index % BLOCK_COLUMNS != 0)
+      low_pairs++;
+    previous_low = fvec_data[25];
     if (fvec_data !== expected)
       fail($sformatf("finished vector %0d of frame pair %0d (eye row %0d eye %0d block %0d): %08h %s, expected %08h %s",
                      fvec_index, output_frame[fvec_segment], fvec_index / 160, (fvec_index / 80) % 2,
@@ -888,6 +969,7 @@ module frc_interp_tb;
                      pix_index % PAIRS_PER_LINE, pix_data, marks,
                      expected_pixel[pix_index % QUEUE_SIZE], expected_marks[pix_index % QUEUE_SIZE]));
     check_in_between(pix_segment, pix_index, pix_data);
+    check_typed_pixel(pix_segment, pix_index, pix_data);
     pix_index++;
     if (pix_index % PAIRS_PER_EYE == 0)
       $display("[%0t] pixels of frame pair %0d eye row %0d eye %0d out",
@@ -1228,6 +1310,14 @@ module frc_interp_tb;
     repeat (60) @(negedge clk_reg);
     if (test_name == "workload")
       report_pixel_rate();
+    $display("[%0t] %0d low-confidence blocks followed a low-confidence neighbour", $time, low_pairs);
+    if (test_name == "inconsistent" && low_pairs == 0)
+      fail("no two consecutive low-confidence blocks");
+    if (typed_case) begin
+      $display("[%0t] %0d of %0d typed pixel pairs checked", $time, typed_seen, typed_total);
+      if (typed_seen != typed_total || typed_total == 0)
+        fail("typed pixel pairs missing from the output");
+    end
     if (data[5][0]) begin
       $display("[%0t] in-between picture checked against the scene on %0d object pairs and %0d background pairs",
                $time, independent_object, independent_background);
@@ -1453,7 +1543,7 @@ module frc_interp_tb;
     wait_reg_reset_end();
 
     case (test_name)
-      "workload", "taps", "edges", "random": run_plain();
+      "workload", "taps", "edges", "random", "moving_object", "inconsistent": run_plain();
       "core_reset": run_core_reset();
       "domain_reset": run_domain_reset();
       "frame": run_frame();
