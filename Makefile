@@ -112,3 +112,33 @@ bench-signoff:
 
 # CI: sources, bench and synthesis
 ci: bench-signoff flow-synth
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-own scan-sim xcheck
+
+OWN_BUILD ?= build/sc
+SCAN_DB ?= $(FLOW_BUILD)/6_stitch.odb
+SCAN_NETLIST ?= $(OWN_BUILD)/stitched.v
+SCAN_CHAINS ?= $(FLOW_BUILD)/reports/6_stitch/chains.txt
+
+check-own: xcheck scan-sim
+
+# Shift through every chain of a netlist, then through two broken copies
+# The database is read as it stands and never made from here, so that this
+# target starts no flow stage.
+scan-sim:
+	@test -f $(SCAN_DB) || { echo "error: no $(SCAN_DB)"; echo "scan shift FAIL"; exit 1; }
+	@mkdir -p $(OWN_BUILD)
+	@echo "== netlist from $(SCAN_DB)"
+	@FRC_INPUT=$(SCAN_DB) FRC_OUTPUT=$(SCAN_NETLIST) $(OPENROAD) -threads 2 -exit -no_init \
+	  scripts/scan_shift/write_netlist.tcl > $(OWN_BUILD)/write_netlist.log 2>&1 || \
+	  { tail -5 $(OWN_BUILD)/write_netlist.log; echo "scan shift FAIL"; exit 1; }
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build $(OWN_BUILD)/scan
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build $(OWN_BUILD)/scan --self-test
+
+# Control outputs after reset in four-state RTL simulation
+xcheck:
+	python3 scripts/xcheck/xcheck.py --build $(OWN_BUILD)/xcheck --self-test
