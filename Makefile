@@ -76,13 +76,15 @@ flow-check: $(FLOW_BUILD)/8_detail_place.odb
 
 flow-picture: $(FLOW_BUILD)/frc_interp_placed.png
 
-$(FLOW_BUILD)/frc_interp_placed.png: $(FLOW_BUILD)/8_detail_place.odb flow/picture.py
+$(FLOW_BUILD)/frc_interp_placed.png: $(FLOW_BUILD)/8_detail_place.odb flow/write_def.tcl flow/picture.py
 	@echo "== picture"
-	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/write_def.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
+	@mkdir -p $(FLOW_BUILD)/logs
+	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/write_def.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/logs/picture.log; exit 1; }
 	@$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_BUILD)/8_detail_place.def -rd png=$@ \
 	  -rd lefs="$(FRC_PLATFORM_DIR)/lef/sg13g2_tech.lef $(FRC_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)" \
-	  >> $(FLOW_BUILD)/logs/picture.log 2>&1
-	@echo "wrote $@"
+	  >> $(FLOW_BUILD)/logs/picture.log 2>&1 || { grep -v "No mapping for layer" $(FLOW_BUILD)/logs/picture.log | tail -20; exit 1; }
+	@grep "^picture: " $(FLOW_BUILD)/logs/picture.log
 
 flow-outline: $(FLOW_BUILD)/3_scan.odb
 	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/outline.tcl
@@ -93,8 +95,11 @@ flow-test: $(FLOW_BUILD)/6_stitch.odb
 
 # Synthesis through global placement, with the checks that stop a landing
 ci-flow: $(FLOW_BUILD)/6_stitch.odb
+	@echo "== floorplan check of $<"
 	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
+	@echo "== constraint check of $(SDC_FILE)"
 	@FRC_INPUT=$< SDC_FILE=$(SDC_FILE) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl
+	@echo "== constraint check of $(FRC_SHIFT_SDC)"
 	@FRC_INPUT=$< SDC_FILE=$(FRC_SHIFT_SDC) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl
 
 flow-clean:
@@ -104,14 +109,26 @@ flow-clean:
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: ci bench-signoff
+.PHONY: ci bench-signoff early-signoff flow-count
+
+CHECK_BUILD ?= build
+COUNT_INPUT ?= $(FLOW_BUILD)/8_detail_place.odb
 
 # Run the sign-off groups that need only the sources
 bench-signoff:
-	signoff run signoff/frc_interp.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/frc_interp.toml --only lock,design,bench --out $(CHECK_BUILD)/signoff-ci
 
-# CI: sources, bench and synthesis
-ci: bench-signoff flow-synth
+# Hold both modes' constraints to their limits on the stitched placement
+early-signoff: $(FLOW_BUILD)/6_stitch.odb
+	signoff run signoff/frc_interp.toml --early $< --out $(CHECK_BUILD)/signoff-early
+
+# Count the placed standard cells of a database
+flow-count: $(COUNT_INPUT)
+	@FRC_INPUT=$< $(OPENROAD) -no_splash -exit -no_init scripts/count_cells.tcl
+
+# CI: sources and bench, the flow through scan stitching with its checks, the
+# checks on broken inputs, and the early sign-off
+ci: bench-signoff ci-flow flow-test early-signoff
 
 # ----------------------------------------------------------------------------
 # Own checks

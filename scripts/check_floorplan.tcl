@@ -5,6 +5,7 @@ set target_aspect 1.6
 set target_notch_width 0.35
 set target_notch_height 0.40
 set target_utilization 0.52
+set utilization_tolerance 0.02
 set utilization_limit 0.70
 set target_chains {clk_core 7 clk_reg 1}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -54,7 +55,7 @@ proc verdict {name problems} {
 
 # Read the design and the settings
 foreach variable {FRC_INPUT FRC_CORE_AREA FRC_ASPECT FRC_NOTCH_WIDTH FRC_NOTCH_HEIGHT FRC_UTILIZATION
-                  FRC_CORE_CHAINS FRC_REG_CHAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                  FRC_CORE_CHAINS FRC_REG_CHAINS FRC_MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
                   FRC_PIN_LAYER_H FRC_PIN_LAYER_V FRC_SLOW_LIBS} {
     if {![info exists ::env($variable)]} {
         puts "FAIL setting $variable is not given (run through make)"
@@ -73,6 +74,18 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 puts "Checking $::env(FRC_INPUT)"
+
+# Legalise a globally placed design
+# Cells are legalised in this session only, as the next flow stage will do,
+# because global placement lets cells overlap the notch edge and the rails
+# reach a cell only on its row.
+if {[catch {check_placement} message]} {
+    puts "     legalising a copy of the placement"
+    if {[catch {detailed_placement} message]} {
+        puts "FAIL legalisation: $message"
+        exit 1
+    }
+}
 
 # Hold the settings to the targets
 set problems {}
@@ -126,6 +139,17 @@ proc overlaps_notch {box} {
     return [expr {[$box xMin] < $notch_right && [$box xMax] > $notch_left
                   && [$box yMin] < $notch_top && [$box yMax] > $notch_bottom}]
 }
+# Name the layer of a grid shape, or the upper layer of a via
+proc wire_layer {box} {
+    if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+        }
+        return [[$via getTopLayer] getName]
+    }
+    return [[$box getTechLayer] getName]
+}
 proc covers_notch {box} {
     global notch_left notch_bottom notch_right notch_top
     return [expr {[$box xMin] <= $notch_left && [$box yMin] <= $notch_bottom
@@ -171,7 +195,7 @@ foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {[overlaps_notch $wire]} {
-                lappend problems "grid of [$net getName] reaches into the notch on [[$wire getTechLayer] getName]"
+                lappend problems "grid of [$net getName] reaches into the notch on [wire_layer $wire]"
                 break
             }
         }
@@ -179,26 +203,62 @@ foreach net [$block getNets] {
 }
 verdict [format "notch from (%.2f, %.2f) um kept out" $notch_x $notch_y] $problems
 
+# Halo around each macro
+set halo [expr {round($::env(FRC_MACRO_HALO) * $dbu)}]
+set problems {}
+set macro_count 0
+foreach instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} {
+        continue
+    }
+    incr macro_count
+    set box [$instance getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $right && [$row_box xMax] > $left && [$row_box yMin] < $top && [$row_box yMax] > $bottom} {
+            lappend problems "row [$row getName] reaches into the halo of [$instance getName]"
+        }
+    }
+}
+verdict "$::env(FRC_MACRO_HALO) um halo kept free of rows around $macro_count macros" $problems
+
 # Utilization on the notched area
+# The outline rule holds the netlist as scan replacement leaves it, so the
+# buffers, delay cells and antenna diodes that later stages add are counted
+# apart as repair cells.
 set cell_area 0.0
+set repair_area 0.0
 set macro_area 0.0
 foreach instance [$block getInsts] {
     set master [$instance getMaster]
     set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
+    } elseif {[$master isFiller] || [regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+        continue
+    } elseif {[regexp {^sg13g2_(buf|dlygate|antenna)} [$master getName]]} {
+        set repair_area [expr {$repair_area + $area}]
+    } else {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set notched_area [expr {$width * $height - ($notch_right - $notch_left) * double($notch_top - $notch_bottom) / ($dbu * $dbu)}]
-set utilization [expr {($cell_area + $macro_area) / $notched_area}]
+set utilization [expr {($cell_area + $repair_area + $macro_area) / $notched_area}]
+set netlist_utilization [expr {($cell_area + $macro_area) / $notched_area}]
 set problems {}
+if {abs($netlist_utilization - $target_utilization) > $utilization_tolerance} {
+    lappend problems [format "%.1f%% without repair cells, the outline rule gives %.0f%% within %.0f points (make flow-outline gives the area)" \
+        [expr {100 * $netlist_utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 if {$utilization > $utilization_limit} {
     lappend problems [format "%.1f%% is over the limit of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 }
-verdict [format "utilization %.1f%% of %.0f um2 notched core (%.0f um2 cells, %.0f um2 macros; outline target %.0f%% at synthesis)" \
-    [expr {100 * $utilization}] $notched_area $cell_area $macro_area [expr {100 * $target_utilization}]] $problems
+verdict [format "utilization %.1f%% of %.0f um2 notched core, %.1f%% without repair cells (%.0f um2 cells, %.0f um2 repair cells, %.0f um2 macros)" \
+    [expr {100 * $utilization}] $notched_area [expr {100 * $netlist_utilization}] $cell_area $repair_area $macro_area] $problems
 
 # Macros by the plan
 set problems {}
@@ -342,7 +402,7 @@ set problems {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[[$box getTechLayer] getName] eq $chip_layer} {
+            if {[wire_layer $box] eq $chip_layer} {
                 lappend problems "[$net getName] has grid on $chip_layer"
                 break
             }
@@ -355,25 +415,39 @@ foreach name {VDD VSS} {
         lappend problems "no $name supply pin"
         continue
     }
+    set shapes [dict create]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getName] ne $supply_layer} {
-                lappend problems "$name pin on [[$box getTechLayer] getName]"
-            }
+            dict incr shapes [[$box getTechLayer] getName]
+        }
+    }
+    if {![dict exists $shapes $supply_layer]} {
+        lappend problems "$name has no pin on $supply_layer"
+    }
+    dict for {layer count} $shapes {
+        if {$layer ne $supply_layer} {
+            lappend problems "$name has $count pin shapes on $layer"
         }
     }
 }
-if {[$block getMaxRoutingLayer] > 0} {
-    set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-    if {$top ni $signal_layers} {
-        lappend problems "the database routes signals up to $top"
+set bottom [$tech findRoutingLayer [$block getMinRoutingLayer]]
+set top [$tech findRoutingLayer [$block getMaxRoutingLayer]]
+if {$bottom eq "NULL" || $top eq "NULL"} {
+    lappend problems "the database holds no signal routing layers"
+} else {
+    set routing "[$bottom getName] to [$top getName]"
+    if {[$bottom getName] ne $::env(MIN_ROUTING_LAYER) || [$top getName] ne $::env(MAX_ROUTING_LAYER)} {
+        lappend problems "the database routes signals on $routing, the settings give $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+    }
+    if {[$top getName] ni $signal_layers} {
+        lappend problems "the database routes signals up to [$top getName]"
     }
 }
 verdict "signals on [lindex $signal_layers 0] to [lindex $signal_layers end], supply pins on $supply_layer, nothing on $chip_layer" $problems
 
 # Scan chains once stitched
 # Each chain is traced from its scan input through the SCD and Q pins to its
-# scan output.
+# scan output, passing the buffers that port buffering and repair insert.
 set problems {}
 set chained [dict create]
 set chain_count [dict create clk_core 0 clk_reg 0]
@@ -408,6 +482,35 @@ proc flop_clock {instance} {
     }
     return {}
 }
+proc scan_reach {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports $bterm
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set instance [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend flops $instance
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$instance getMaster] getName]]} {
+                foreach output [$instance getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list $flops $ports]
+}
 set scan_flops 0
 foreach instance [$block getInsts] {
     if {[$instance findITerm SCD] ne "NULL"} {
@@ -425,19 +528,16 @@ for {set index 0} {$index < 8} {incr index} {
     set clocks {}
     set length 0
     set last {}
+    set ports {}
     while {$net ne "NULL"} {
-        set next {}
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                if {$next ne {}} {
-                    lappend problems "chain $index forks at [$net getName]"
-                }
-                set next [$iterm getInst]
-            }
+        lassign [scan_reach $net] flops ports
+        if {[llength $flops] > 1} {
+            lappend problems "chain $index forks at [$net getName]"
         }
-        if {$next eq {}} {
+        if {![llength $flops]} {
             break
         }
+        set next [lindex $flops 0]
         if {[dict exists $chained [$next getName]]} {
             lappend problems "chain $index loops at [$next getName]"
             break
@@ -452,7 +552,7 @@ for {set index 0} {$index < 8} {incr index} {
         lappend problems "chain $index is not stitched"
         continue
     }
-    if {[$scan_out getNet] ne $net} {
+    if {$scan_out ni $ports} {
         lappend problems "chain $index does not end on scan_out\[$index\]"
     }
     set domains [lsort -unique $clocks]
@@ -483,8 +583,6 @@ if {[dict size $chained] != $scan_flops} {
 verdict "scan chains: [dict size $chained] flops" $problems
 
 # Supply pins on the grid
-# Cells are legalised in this session only, because the rails reach a cell
-# only on its row.
 set problems {}
 foreach instance [$block getInsts] {
     foreach iterm [$instance getITerms] {
@@ -492,11 +590,6 @@ foreach instance [$block getInsts] {
             lappend problems "[$instance getName]/[[$iterm getMTerm] getName] is not connected"
         }
     }
-}
-set legal [expr {![catch {check_placement} message]}]
-if {!$legal} {
-    puts "     legalising a copy for the grid check"
-    detailed_placement
 }
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
