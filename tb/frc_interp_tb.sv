@@ -165,6 +165,8 @@ module frc_interp_tb;
   bit extra_fill_words = 1'b0;
   bit sources_on = 1'b0;
   bit background_registers = 1'b0;
+  int pause_tvec_block = -1;
+  int pause_fill_column = -1;
   logic [31:0] random_state [8];
 
   // Fails the run with a message
@@ -485,6 +487,10 @@ module frc_interp_tb;
     endcase
   endfunction
 
+  function automatic bit fill_paused();
+    return pause_fill_column >= 0 && fill_state == FILL_COLUMN && fill_column == pause_fill_column && fill_index == 0;
+  endfunction
+
   // Window column word: motion lines from the prior frame, disparity lines from the other eye
   function automatic void fill_column_word(input int frame, input int column, input int index,
                                            output logic [63:0] word, output logic [7:0] tag);
@@ -540,6 +546,8 @@ module frc_interp_tb;
   function automatic bit tvec_available();
     if (tvec_segment >= source_count)
       return 1'b0;
+    if (tvec_block == pause_tvec_block && tvec_index == 0)
+      return 1'b0;
     if (source_flags[tvec_segment][1] && tvec_block == source_start[tvec_segment]
         && tvec_index == 0 && fvec_segment < source_output[tvec_segment])
       return 1'b0;
@@ -552,8 +560,19 @@ module frc_interp_tb;
     if (source_tvec[tvec_segment] == -1)
       return formula_tvec(source_frame[tvec_segment], tvec_block, tvec_index);
     if (source_flags[tvec_segment][2])
-      return data[source_tvec[tvec_segment] + tvec_index] | (32'(tvec_block == 0 && tvec_index == 0) << 24);
+      return typed_tvec(tvec_segment, tvec_block, tvec_index);
     return data[source_tvec[tvec_segment] + offset];
+  endfunction
+
+  // Typed temporal runs: first block, last block, temporal 1, temporal 2
+  function automatic logic [31:0] typed_tvec(input int segment, input int block, input int index);
+    int base;
+    base = source_tvec[segment];
+    for (int i = 0; i < int'(data[SOURCE_BASE + 8 * segment + 5]); i++)
+      if (block >= int'(data[base + 4 * i]) && block <= int'(data[base + 4 * i + 1]))
+        return data[base + 4 * i + 2 + index] | (32'(block == 0 && index == 0) << 24);
+    fail($sformatf("typed case: no temporal words for block %0d", block));
+    return '0;
   endfunction
 
   function automatic logic [31:0] formula_tvec(input int frame, input int block, input int index);
@@ -870,7 +889,7 @@ module frc_interp_tb;
     end
 
     // present source words
-    if (!fill_valid && sources_on && fill_state != FILL_IDLE && !chance(0, fill_gap_percent)) begin
+    if (!fill_valid && sources_on && fill_state != FILL_IDLE && !fill_paused() && !chance(0, fill_gap_percent)) begin
       fill_junk = extra_fill_words && chance(0, 2);
       fill_present();
       fill_valid = 1'b1;
@@ -1293,12 +1312,59 @@ module frc_interp_tb;
     $display("[%0t] sources start at frame pair %0d block %0d", $time, source_frame[0], source_start[0]);
   endtask
 
+  // Counts while the estimator is starved. Only before the first wait is WORK_CYCLES
+  // exactly 48 a block, because the cycles that refill the input path after a wait
+  // see a valid stream and count as work.
+  task automatic check_idle_counts(input int blocks, input bit exact, input string when);
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [31:0] work;
+    logic [31:0] later;
+    logic [31:0] held;
+    repeat (600) @(posedge clk_core);
+    repeat (20) @(negedge clk_reg);
+    status_expect(1, 0, 1, when, value);
+    reg_read(REG_BLOCK_COUNT, count);
+    reg_read(REG_WORK_CYCLES, work);
+    reg_read(REG_HELD_CYCLES, held);
+    $display("[%0t] %s: BLOCK_COUNT %0d WORK_CYCLES %0d HELD_CYCLES %0d", $time, when, count, work, held);
+    if (count !== 32'(blocks))
+      fail($sformatf("%s: BLOCK_COUNT %0d, expected %0d", when, count, blocks));
+    if (exact ? work !== 32'(48 * blocks) : work < 32'(48 * blocks))
+      fail($sformatf("%s: WORK_CYCLES %0d for %0d blocks", when, work, blocks));
+    if (held !== 32'd0)
+      fail($sformatf("%s: HELD_CYCLES %0d, expected 0", when, held));
+    repeat (500) @(posedge clk_core);
+    repeat (20) @(negedge clk_reg);
+    reg_read(REG_WORK_CYCLES, later);
+    if (later !== work)
+      fail($sformatf("%s: WORK_CYCLES went from %0d to %0d while starved", when, work, later));
+  endtask
+
+  // Starve the estimator once on each stream
+  task automatic run_pauses();
+    pause_tvec_block = 86;
+    while (!(tvec_block == 86 && tvec_index == 0 && !tvec_valid))
+      @(negedge clk_core);
+    check_idle_counts(86, 1'b1, "temporal words held before block 86");
+    pause_tvec_block = -1;
+
+    // block 148 reaches column 79 of its row, so it needs no column after its rows
+    pause_fill_column = 164;
+    while (!(fill_paused() && !fill_valid))
+      @(negedge clk_core);
+    check_idle_counts(149, 1'b0, "fill held after the rows of block 148");
+    pause_fill_column = -1;
+  endtask
+
   // Test programs
   task automatic run_plain();
     check_registers_at_start();
     write_check(output_config[0]);
     wait_configuration();
     start_sources();
+    if (test_name == "inconsistent")
+      run_pauses();
     if (test_name == "random") begin
       background_registers = 1'b1;
       fork
@@ -1467,6 +1533,36 @@ module frc_interp_tb;
     wait_reload_after_core_reset();
     wait_all_output();
     check_snapshots(source_end[1], 1);
+    scan_mode_register_reset();
+  endtask
+
+  // In scan mode the reset synchronizers pass the pin, so the reset ends when rst_reg_n rises
+  task automatic scan_mode_register_reset();
+    int edges;
+    scan_mode = 1'b1;
+    @(negedge clk_reg);
+    reg_write = 1'b0;
+    reg_addr = REG_ID;
+    reg_req = 1'b1;
+    assert_reg_reset();
+    repeat (3) @(negedge clk_reg);
+    release_reg_reset();
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 20) begin
+      @(posedge clk_reg);
+      edges++;
+      @(negedge clk_reg);
+    end
+    $display("[%0t] scan mode: held read served at edge %0d after rst_reg_n rose", $time, edges);
+    if (edges > 3)
+      fail($sformatf("scan mode: held read served %0d edges after rst_reg_n rose, expected at most 3", edges));
+    if (reg_rdata !== ID_VALUE)
+      fail($sformatf("scan mode: held ID read returned %08h", reg_rdata));
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0)
+      @(negedge clk_reg);
+    scan_mode = 1'b0;
+    wait_configuration();
   endtask
 
   task automatic run_frame();
