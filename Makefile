@@ -94,13 +94,16 @@ flow-test: $(FLOW_BUILD)/6_stitch.odb
 	  sh tests/check_floorplan/run.sh $<
 
 # Synthesis through global placement, with the checks that stop a landing
+# Every check runs even when an earlier one fails.
 ci-flow: $(FLOW_BUILD)/6_stitch.odb
-	@echo "== floorplan check of $<"
-	@FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl
-	@echo "== constraint check of $(SDC_FILE)"
-	@FRC_INPUT=$< SDC_FILE=$(SDC_FILE) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl
-	@echo "== constraint check of $(FRC_SHIFT_SDC)"
-	@FRC_INPUT=$< SDC_FILE=$(FRC_SHIFT_SDC) $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl
+	@status=0; \
+	echo "== floorplan check of $<"; \
+	FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	for sdc in $(SDC_FILE) $(FRC_SHIFT_SDC); do \
+	  echo "== constraint check of $$sdc"; \
+	  FRC_INPUT=$< SDC_FILE=$$sdc $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl || status=1; \
+	done; \
+	exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
