@@ -72,26 +72,20 @@ set macro_height 118.78
 # Place the west stack, bottom to top
 # Pins lie on the lower long edge, so MX faces up and R0 faces down. Each
 # channel has an MX macro below it and an R0 macro above it.
-set stack {
-    u_disparity_window_0 MX 0
-    u_disparity_window_1 R0 FRC_DISPARITY_CHANNEL
-    u_vector_row_0       MX 0
-    u_vector_row_1       R0 FRC_CANDIDATE_CHANNEL
-    u_motion_window_1    MX 0
-    u_motion_window_0    R0 FRC_MOTION_CHANNEL
-}
+set stack [list \
+    u_disparity_window_0 MX 0 \
+    u_disparity_window_1 R0 $::env(FRC_DISPARITY_CHANNEL) \
+    u_vector_row_0       MX 0 \
+    u_vector_row_1       R0 $::env(FRC_CANDIDATE_CHANNEL) \
+    u_motion_window_1    MX 0 \
+    u_motion_window_0    R0 $::env(FRC_MOTION_CHANNEL)]
 set stack_height 0.0
 foreach {name orientation channel} $stack {
-    if {$channel ne "0"} {
-        set stack_height [expr {$stack_height + $::env($channel)}]
-    }
-    set stack_height [expr {$stack_height + $macro_height}]
+    set stack_height [expr {$stack_height + $channel + $macro_height}]
 }
 set y [expr {floor(($height - $stack_height) / 2.0 / $row_height) * $row_height}]
 foreach {name orientation channel} $stack {
-    if {$channel ne "0"} {
-        set y [expr {$y + $::env($channel)}]
-    }
+    set y [expr {$y + $channel}]
     place_macro -macro_name [[find_macro $name] getName] \
         -location [list $::env(FRC_PIN_CHANNEL) $y] -orientation $orientation -exact
     set y [expr {$y + $macro_height}]

@@ -3,6 +3,74 @@
 source flow/open.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Fence each engine into its window channel
+# The west macros block Metal1 to Metal4, so a net between two channels has
+# to run round the stack. Each channel therefore holds only the unit that
+# uses its macros, and reaches east past the stack to meet the middle.
+set dbu [$block getDbUnitsPerMicron]
+proc macro_box {name} {
+    set instance [[ord::get_db_block] findInst "$name.u_macro"]
+    if {$instance eq "NULL"} {
+        error "macro $name.u_macro not found"
+    }
+    return [$instance getBBox]
+}
+proc fence {name units box} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    lassign $box x0 y0 x1 y1
+    set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    set group [odb::dbGroup_create $region $name]
+    set cell_area 0.0
+    set count 0
+    foreach instance [$block getInsts] {
+        set master [$instance getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        foreach unit $units {
+            if {[string match "$unit.*" [$instance getName]]} {
+                $group addInst $instance
+                set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} {
+        error "fence $name holds no cells"
+    }
+    puts [format "== fence %s: %d cells, %.0f%% of %.0f um2" $name $count \
+        [expr {100.0 * $cell_area / $area}] [expr {$area / [$block getDbUnitsPerMicron] ** 2}]]
+}
+set reach [expr {round($::env(FRC_FENCE_REACH) * $dbu)}]
+
+set halo [expr {round($::env(FRC_MACRO_HALO) * $dbu)}]
+set lower [macro_box u_motion_window_1]
+set upper [macro_box u_motion_window_0]
+fence motion {u_motion_engine u_motion_window_0 u_motion_window_1} \
+    [list [$lower xMin] [expr {[$lower yMax] + $halo}] [expr {[$lower xMax] + $reach}] [expr {[$upper yMin] - $halo}]]
+
+set lower [macro_box u_disparity_window_0]
+set upper [macro_box u_disparity_window_1]
+fence disparity {u_disparity_engine u_disparity_window_0 u_disparity_window_1} \
+    [list [$lower xMin] [expr {[$lower yMax] + $halo}] [expr {[$lower xMax] + $reach}] [expr {[$upper yMin] - $halo}]]
+
+# Lift the notch blockage while placing
+# The placer counts a blockage into the free area of every fence, which left
+# the fences with none. No row reaches into the notch, so no cell can land
+# there meanwhile, and the blockage is put back after placement.
+set notch_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+        set box [$blockage getBBox]
+        lappend notch_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Place
 set options [list -density $::env(PLACE_DENSITY)]
 if {$::env(GPL_ROUTABILITY_DRIVEN)} {
@@ -13,37 +81,18 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement {*}$options
 
-# Reserve room around the cross-check
-# A partial blockage over the cross-check, sized for its cells at the set
-# density, keeps other cells from filling the room that a later change needs.
-set dbu [$block getDbUnitsPerMicron]
-set area 0.0
-set x_sum 0.0
-set y_sum 0.0
-foreach instance [$block getInsts] {
-    if {![string match "u_cross_check.*" [$instance getName]]} {
-        continue
-    }
-    set box [$instance getBBox]
-    set cell_area [expr {double([$box getDX]) * [$box getDY]}]
-    set area [expr {$area + $cell_area}]
-    set x_sum [expr {$x_sum + $cell_area * ([$box xMin] + [$box xMax]) / 2.0}]
-    set y_sum [expr {$y_sum + $cell_area * ([$box yMin] + [$box yMax]) / 2.0}]
+foreach box $notch_blockages {
+    odb::dbBlockage_create $block {*}$box
 }
-if {$area == 0.0} {
-    error "no cells of u_cross_check found"
-}
-set side [expr {sqrt($area / ($::env(FRC_CROSS_CHECK_DENSITY) / 100.0))}]
-set x_centre [expr {$x_sum / $area}]
-set y_centre [expr {$y_sum / $area}]
-set room [odb::dbBlockage_create $block \
-    [expr {round($x_centre - $side / 2)}] [expr {round($y_centre - $side / 2)}] \
-    [expr {round($x_centre + $side / 2)}] [expr {round($y_centre + $side / 2)}]]
-$room setMaxDensity $::env(FRC_CROSS_CHECK_DENSITY)
-puts [format "== cross-check room %.0f um square at (%.0f, %.0f) um, %.0f%% density" \
-    [expr {$side / $dbu}] [expr {$x_centre / $dbu}] [expr {$y_centre / $dbu}] $::env(FRC_CROSS_CHECK_DENSITY)]
 
-# Place again around the room
-global_placement {*}$options -incremental
+# Drop the fences
+# Cells stay where the placer put them, and the buffers that later stages
+# add need no group to be legalised beside them.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 write_db $::env(FRC_OUTPUT)

@@ -2,6 +2,62 @@
 
 source flow/open.tcl
 
+# Share tie cells between nearby loads
+# The floorplan gives every tied pin a tie cell of its own, which left one
+# cell for each flop without a reset. Loads in one bin of the grid now share
+# a tie, up to the kit's fanout limit of eight.
+set tie_bin [expr {$::env(FRC_TIE_BIN) * [$block getDbUnitsPerMicron]}]
+foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+    set bins [dict create]
+    foreach instance [$block getInsts] {
+        if {[[$instance getMaster] getName] ne $master_name} {
+            continue
+        }
+        lassign [$instance getLocation] x y
+        dict lappend bins [list [expr {$x / $tie_bin}] [expr {$y / $tie_bin}]] $instance
+    }
+    set before 0
+    set after 0
+    dict for {bin ties} $bins {
+        incr before [llength $ties]
+        set kept {}
+        set kept_loads 0
+        foreach instance $ties {
+            foreach iterm [$instance getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set output $iterm
+                }
+            }
+            set net [$output getNet]
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $output} {
+                    lappend loads $iterm
+                }
+            }
+            if {[llength [$net getBTerms]]} {
+                incr after
+                continue
+            }
+            if {$kept eq {} || $kept_loads + [llength $loads] > 8} {
+                set kept $net
+                set kept_loads [llength $loads]
+                incr after
+                continue
+            }
+            foreach load $loads {
+                $load disconnect
+                $load connect $kept
+            }
+            incr kept_loads [llength $loads]
+            $output disconnect
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $instance
+        }
+    }
+    puts "== $master_name: $before cells shared as $after"
+}
+
 # Buffer the ports
 # buffer_ports skips the inputs held by case analysis, so the scan controls
 # get their buffers by insert_buffer.

@@ -101,7 +101,7 @@ foreach {port plan} $chain_plan {
         lappend keyed [list {*}[serpentine_key $instance $band] $instance]
     }
     set ordered {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $item 2]
     }
     if {[llength $ordered] < $count} {

@@ -4,8 +4,11 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Elaborate and flatten
-synth -flatten -top $::env(DESIGN_NAME) -run :fine \
+# Elaborate, keeping the units apart
+# Each unit is mapped on its own and flattened only at the end, so every cell
+# keeps its unit's instance name. Placement fences and reports find a unit's
+# cells by that name.
+synth -top $::env(DESIGN_NAME) -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $::env(DESIGN_NAME) -run fine:
 chformal -remove
@@ -27,6 +30,12 @@ setundef -zero
 # Map logic for area
 abc {*}$abc_args
 splitnets
+opt_clean -purge
+
+# Flatten into unit-named cells
+# Mapped cells carry private names, which flatten would not prefix.
+yosys rename -enumerate -pattern n%
+flatten
 opt_clean -purge
 
 # Tie constants
