@@ -34,8 +34,11 @@ flow-repair: $(FLOW_BUILD)/7_repair.odb
 flow-detail: $(FLOW_BUILD)/8_detail_place.odb
 
 # Synthesis
+# Stamp synthesis on the settings it reads, so that later stages' settings
+# in flow/config.mk don't rerun it
+SYNTH_SETTINGS = +FRC_RTL_DIR +PLATFORM +LIB_FILES +ABC_CLOCK_PERIOD_IN_PS +ABC_AREA +REMOVE_ABC_BUFFERS
 $(FLOW_BUILD)/stamps/1_synth: FORCE
-	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/config.mk +FRC_RTL_DIR
+	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl $(SYNTH_SETTINGS)
 
 $(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@echo "== synthesis from $(FRC_RTL_DIR)"
