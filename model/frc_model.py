@@ -696,9 +696,9 @@ def build_cases():
         "frame", objects,
         [Source(0, 0, BLOCKS_PER_PAIR, flags=SOURCE_NO_PAUSE,
                 tvec=mixed_tvec(rng, objects, 0, 0, BLOCKS_PER_PAIR, large=0.15)),
-         Source(1, 0, 320, flags=SOURCE_WAITS_FOR_OUTPUT, tvec="previous")],
+         Source(1, 0, BLOCKS_PER_PAIR, flags=SOURCE_WAITS_FOR_OUTPUT, tvec="previous")],
         [Output(0, 0x0A4), Output(1, CHECK_RESET)],
-        values=[0x0A4, 0xF1F], cycle_limit=1400000)
+        values=[0x0A4, 0xF1F], cycle_limit=2200000)
 
     # On a flat picture every winner is temporal 1 at its group start, so
     # left blocks 40 and 41 estimate disparity -119 against a prior -128 and

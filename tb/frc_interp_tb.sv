@@ -1349,7 +1349,7 @@ module frc_interp_tb;
     check_idle_counts(86, 1'b1, "temporal words held before block 86");
     pause_tvec_block = -1;
 
-    // block 148 reaches column 79 of its row, so it needs no column after its rows
+    // hold the column that follows the rows of block 148
     pause_fill_column = 164;
     while (!(fill_paused() && !fill_valid))
       @(negedge clk_core);
@@ -1582,6 +1582,7 @@ module frc_interp_tb;
       #(200.0 * period_ns);
     $display("[%0t] last eye row checked with the next frame pair's vectors held back", $time);
     wait_all_output();
+    $display("[%0t] second frame pair finished with no pair after it", $time);
     check_snapshots(source_end[0] + source_end[1], 2);
   endtask
 
