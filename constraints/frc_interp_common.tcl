@@ -101,11 +101,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 # Every crossing between the two asynchronous clocks ends on a synchronizer
 # first stage or on a handshake register that is loaded only after its
 # synchronized toggle (check_config in the core, the snapshots on the register
-# side). Bound the data to one core period instead of timing it to the other
-# clock.
-set crossing_ends [get_pins {*sync_stage1_reg/D *check_config*_reg/D *snapshot_*_reg/D}]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $crossing_ends
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to $crossing_ends
+# side). Bound the data from the other clock to one core period instead of
+# timing it to an edge. Paths from a register's own clock keep their checks.
+set core_crossing_ends [get_pins {*u_config_request_sync.sync_stage1_reg/D *u_status_ack_sync.sync_stage1_reg/D *check_config*_reg/D}]
+set reg_crossing_ends [get_pins {*u_config_ack_sync.sync_stage1_reg/D *u_loaded_sync.sync_stage1_reg/D *u_status_request_sync.sync_stage1_reg/D *snapshot_*_reg/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to $core_crossing_ends
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $reg_crossing_ends
 # The synchronizers and the handshake hold the sampled value, so a hold check across the crossing is meaningless.
-set_false_path -hold -from [get_clocks clk_core] -to $crossing_ends
-set_false_path -hold -from [get_clocks clk_reg] -to $crossing_ends
+set_false_path -hold -from [get_clocks clk_reg] -to $core_crossing_ends
+set_false_path -hold -from [get_clocks clk_core] -to $reg_crossing_ends

@@ -34,7 +34,7 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # The notched core area is chosen so that the scan-replaced cell area plus
 # the macros fill 52% of it. Re-derive it with 'make flow-outline'.
-export FRC_CORE_AREA = 2486905
+export FRC_CORE_AREA = 2728428
 export FRC_ASPECT = 1.6
 export FRC_NOTCH_WIDTH = 0.35
 export FRC_NOTCH_HEIGHT = 0.40

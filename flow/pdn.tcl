@@ -38,4 +38,26 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Keep the supply pins on TopMetal1
+# pdngen also makes pins where the Metal1 rails and Metal5 straps meet the
+# die edge, and the chip connects to the block on TopMetal1 alone.
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    set kept [odb::dbBPin_create $bterm]
+    foreach bpin [$bterm getBPins] {
+        if {$bpin eq $kept} {
+            continue
+        }
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] eq "TopMetal1"} {
+                odb::dbBox_create $kept $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    $kept setPlacementStatus FIRM
+    puts "== $net pin: [llength [$kept getBoxes]] TopMetal1 shapes"
+}
+
 write_db $::env(FRC_OUTPUT)
