@@ -18,10 +18,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 ORFS_RESULTS = $(abspath $(FLOW_BUILD))/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOW_SYNTH = $(FLOW_BUILD)/results/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 STAMP = python3 flow/stamp.py
-FLOW_INPUTS = flow/open.tcl $(SDC_FILE) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl
+FLOW_INPUTS = flow/open.tcl $(SDC_FILE) constraints/frc_interp_common.tcl
 
 .PHONY: flow flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-stitch flow-repair flow-detail
-.PHONY: flow-check flow-picture flow-outline flow-test ci-flow flow-clean
+.PHONY: flow-check flow-picture flow-outline flow-test ci-flow flow-clean power-sources
 
 flow: flow-detail flow-check flow-picture
 flow-synth: $(FLOW_SYNTH)
@@ -102,11 +102,16 @@ ci-flow: $(FLOW_BUILD)/6_stitch.odb
 	@status=0; \
 	echo "== floorplan check of $<"; \
 	FRC_INPUT=$< $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/check_floorplan.tcl || status=1; \
-	for sdc in $(SDC_FILE) $(FRC_SHIFT_SDC); do \
+	for sdc in $(SDC_FILE) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC); do \
 	  echo "== constraint check of $$sdc"; \
 	  FRC_INPUT=$< SDC_FILE=$$sdc $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/check_constraints.tcl || status=1; \
 	done; \
 	exit $$status
+
+# Supply feed points for the drop analysis, from the grid
+power-sources: $(FLOW_BUILD)/4_pdn.odb
+	@FRC_INPUT=$< FRC_SOURCES=signoff/frc_interp_sources.toml \
+	  $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/power_sources.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
@@ -122,7 +127,7 @@ COUNT_INPUT ?= $(FLOW_BUILD)/8_detail_place.odb
 
 # Run the sign-off groups that need only the sources
 bench-signoff:
-	signoff run signoff/frc_interp.toml --only lock,design,bench --out $(CHECK_BUILD)/signoff-ci
+	signoff run signoff/frc_interp.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CHECK_BUILD)/signoff-ci
 
 # Hold both modes' constraints to their limits on the stitched placement
 early-signoff: $(FLOW_BUILD)/6_stitch.odb

@@ -25,10 +25,14 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Scan state
-# Hold the mode's scan enable and scan mode, so that only its own paths are
-# timed (functional capture at 0, shift at 1).
-set_case_analysis $scan_state [get_ports scan_en]
-set_case_analysis $scan_state [get_ports scan_mode]
+# The implementation constraints leave both free, so that repair buffers the
+# scan enable tree and shift paths are timed at the functional clock.
+if {$scan_state ne "free"} {
+    # Hold the mode's scan enable and scan mode, so that only its own paths
+    # are timed (functional capture at 0, shift at 1).
+    set_case_analysis $scan_state [get_ports scan_en]
+    set_case_analysis $scan_state [get_ports scan_mode]
+}
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

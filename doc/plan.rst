@@ -67,7 +67,10 @@ Units
 -----
 
 The top ``frc_interp`` holds six units and the shared memories. The parameter
-``TAPS`` is set once, in the top, to 3.
+``TAPS`` is set once, in the top, to 3. That value was chosen from the cell
+counts of the runs record (Size and TAPS): 25,666, 28,370 and 36,205
+synthesized cells at 2, 3 and 4 taps, and 32,526 placed instances at 3
+taps, the nearest of the three to the estimate of 32,000.
 
 ====================  ==========================  ======================================================
 unit                  module                      function
@@ -442,18 +445,42 @@ Floorplan
 
 The outline is a 1.6:1 rectangle with its upper-right corner notched, 35% of
 the width by 40% of the height, for a neighbouring block's reference cache.
-The notch is a keep-out on every layer. The area is fixed at RTL freeze so
-that the synthesized standard-cell area plus the macro area is 52% of the
-notched core area.
+The notch is a keep-out on every layer. The area is fixed so that the
+standard-cell area after scan replacement plus the macro area is 52% of the
+notched core area. ``make flow-outline`` derives it from the scan-replaced
+netlist:
+
+======================================  ===================
+figure                                  value
+======================================  ===================
+standard cells after scan replacement   673,338 um2
+macros, 8 x 784.48 x 118.78 um          745,444 um2
+notched core area at 52%                2,728,428 um2
+die (snapped to sites and rows)         2253.12 x 1409.94 um
+bounding box                            3,176,764 um2
+notch, upper right                      788.64 x 563.22 um
+======================================  ===================
+
+The core fills the die. Sign-off measures utilization on the bounding box,
+so the project's floorplan check measures it on the notched area.
 
 ========================================  ==============================================
 region                                    contents
 ========================================  ==============================================
-west stack, x about 60 to 845 um          disparity window 0 (MX), disparity engine channel, disparity window 1 (R0), vector row 0 (MX), candidate channel, vector row 1 (R0), motion window 1 (MX), motion engine channel, motion window 0 (R0)
-west pin channel                          fill and vector pins and their routes
-middle                                    window fill, current-block buffer, candidate generator, cross-check with room for a later change, register file near the south pins
+west stack, x 60 to 845 um                disparity window 0 (MX), disparity engine channel (230 um), disparity window 1 (R0), vector row 0 (MX), candidate channel (120 um), vector row 1 (R0), motion window 1 (MX), motion engine channel (230 um), motion window 0 (R0)
+west pin channel, x 0 to 60 um            fill and vector pins and their routes
+middle                                    window fill, current-block buffer, candidate generator, cross-check, register file near the south pins
 east, below the notch                     checked vector 0 and 1 flush right, compensator between them up to the notch's inner corner
 ========================================  ==============================================
+
+Each SAD engine is fenced with its two window wrappers into its channel
+during global placement, and the fence reaches 260 um east of the stack to
+meet the middle. The west macros block Metal1 to Metal4, so a unit that
+spreads over two channels has to route round the stack. The engine channels
+are 230 um wide so that each fence holds its cells at about 50%. The
+fences are dropped once cells are placed, so that later buffers need no
+group. Placement density is 0.60 everywhere, which leaves about 40% of
+every bin free for the cells of the late change beside the cross-check.
 
 Macros are R0 or MX only, so their Metal4 power pins stay upright and Metal5
 straps cross them. Signals use Metal1 to Metal5. The grid is Metal1 rails,

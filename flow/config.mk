@@ -20,7 +20,10 @@ export FRC_FAST_LIBS = $(FRC_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.li
 FRC_RTL_DIR ?= rtl
 export FRC_RTL_DIR
 export VERILOG_FILES = $(filter-out $(FRC_RTL_DIR)/clock_gate.v,$(sort $(wildcard $(FRC_RTL_DIR)/*.v))) flow/clock_gate_cell.v
-export SDC_FILE = constraints/frc_interp_func.sdc
+# The flow reads its own constraints, which leave the scan controls free.
+# Sign-off reads the two mode files.
+export SDC_FILE = constraints/frc_interp_flow.sdc
+export FRC_FUNC_SDC = constraints/frc_interp_func.sdc
 export FRC_SHIFT_SDC = constraints/frc_interp_shift.sdc
 
 # Synthesis
@@ -28,6 +31,8 @@ export FRC_SHIFT_SDC = constraints/frc_interp_shift.sdc
 export LIB_FILES = $(FRC_SLOW_LIBS)
 export SYNTH_SCRIPT = flow/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 7518
+# The area script maps for delay on this kit, and ABC's buffers are
+# removed at the floorplan because repair sizes the nets from placement.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
 
@@ -46,11 +51,12 @@ export FRC_MOTION_CHANNEL = 230
 export FRC_EAST_MARGIN_SOUTH = 60
 export FRC_REQUEST_STRIP = 35
 export FRC_MACRO_HALO = 4
-export FRC_CROSS_CHECK_DENSITY = 60
 export FRC_PIN_LAYER_H = Metal3
 export FRC_PIN_LAYER_V = Metal2
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Each tied pin first gets its own tie cell, placed beside it; the repair
+# stage then shares ties between neighbours.
 export TIE_SEPARATION = 0
 
 # Scan
@@ -65,6 +71,10 @@ export FRC_METAL5_STRAP_WIDTH = 2.0
 export FRC_MACRO_STRAP_PITCH = 16.0
 
 # Placement
+# A density of 0.60 leaves 40% of every bin free, room for the late change
+# beside the cross-check. Routability-driven placement spreads the channel
+# mouths, where the engines' reads meet the middle. Timing-driven placement
+# is off, see the runs record (P9 and T1).
 export PLACE_DENSITY = 0.60
 export FRC_FENCE_REACH = 260
 export GPL_TIMING_DRIVEN = 0
@@ -76,3 +86,41 @@ export FRC_TIE_BIN = 20
 # Timing repair and reports
 export FRC_SETUP_MARGIN = 0.3
 export FRC_SLACK_TARGET = -0.38
+
+# Clock tree
+# The Liberty fanout limit of 8 binds clock nets too, so leaves take eight
+# sinks at most and the root is buffered at a set distance.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+export FRC_CLOCK_MAX_WIRE = 500
+# The SRAM clock pins are left off the register tree and fed from a tree net
+# that reaches them this much ahead of the register mean at the slow corner,
+# because the macros' input hold is about 1 ns there.
+export FRC_SRAM_CLOCK_PIN = A_CLK
+export FRC_SRAM_CLOCK_LEAD = 0.5
+export FRC_SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export HOLD_SLACK_MARGIN = 0.03
+
+# Global route
+export FRC_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export FRC_CONGESTION_ITERATIONS = 30
+export FRC_ANTENNA_CELL = sg13g2_antennanp
+export FRC_ANTENNA_ITERATIONS = 5
+
+# Detailed route and final views
+# Plain fill only, since the decap cells break M1.b.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES = $(FRC_PLATFORM_DIR)/rcx_patterns.rules
+# Capacitance scale of each corner's SPEF against the nominal rules
+export FRC_RC_SCALE = slow 1.12 fast 0.88
+export FRC_ANTENNA_ROUTE_ROUNDS = 3
+# The SRAM layout's empty bit-cell placeholders
+export FRC_GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Sign-off
+# The chip feeds the block where its TopMetal2 straps, this far apart for
+# each net, cross the block's TopMetal1 pins.
+export FRC_CHIP_STRAP_PITCH = 150

@@ -1,25 +1,145 @@
 Runs
 ====
 
-=====================  ================  ==========  ======  ======  ========  =====  ===================  =========================
-run                    stage reached     WNS (ns)    TNS     hold    overflow  DRC    area                 note
-=====================  ================  ==========  ======  ======  ========  =====  ===================  =========================
-synth-real, TAPS = 3   synthesis         not timed   n/a     n/a     n/a       n/a    1,266,957 um2        28,538 cells, macros included
-=====================  ================  ==========  ======  ======  ========  =====  ===================  =========================
+Every run below is ``make`` on the commit named, with ``FLOW_THREADS=8``,
+in a build folder outside the repository. Timing is at the slow corner in
+``func`` with ideal clocks before the clock tree, so placed figures are
+estimates. Overflow is the global router's total after three congestion
+iterations with layer adjustments of 0.65, 0.5, 0.15 and 0.15 on Metal2 to
+Metal5, unless a row says otherwise.
 
-Synthesis at TAPS = 3
----------------------
+=====  =========  ==================  ========  =========  ==========  ===========  ======  =============  ============
+run    commit     stage reached       WNS (ns)  TNS (ns)   hold (ns)   overflow     DRC     cell area um2  instances
+=====  =========  ==================  ========  =========  ==========  ===========  ======  =============  ============
+P1     0639d41    detailed placement  -0.008    -0.015     -0.282      not routed   n/a     685,684        37,192
+P2     0639d41+   detailed placement  -0.020    -0.066     -0.282      94,686       n/a     651,633        32,505
+P3-5   9778858-   global placement    failed    n/a        n/a         n/a          n/a     n/a            n/a
+P6     9778858-   detailed placement  -0.030    -0.030     -0.278      108,875      n/a     665,168        32,876
+P7     9778858    detailed placement  +0.089    0          -0.293      1,427        n/a     661,743        32,547
+P7     9778858    global route        -0.91     -13.46     not read    1,427        n/a     661,743        32,547
+P9     38a375e    detailed placement  +0.179    0          -0.294      see below    n/a     662,176        32,526
+=====  =========  ==================  ========  =========  ==========  ===========  ======  =============  ============
 
-The first synthesis of the full RTL (``make flow-synth``, ORFS with the
-project's synthesis script, ABC area script, slow-corner Liberty) reported:
+Hold is read before any hold repair, which waits for the clock tree. The
+instance count is every placed standard cell with the macros apart (no
+filler exists before routing), from ``make flow-count``. A commit with a
+``+`` or ``-`` ran with the working-tree change that the record below
+describes and that the named commit then landed.
+
+Size and TAPS
+-------------
+
+Synthesis alone (``make flow-synth``, ORFS with the project's script) at
+three values of TAPS, with the top's ``TAPS`` edited in a copy of the RTL:
+
+=====  =================  ==========================
+TAPS   synthesized cells  chip area with macros, um2
+=====  =================  ==========================
+2      25,666             1,235,991
+3      28,370             1,267,573
+4      36,205             1,351,819
+=====  =================  ==========================
+
+Placement adds about 4,100 cells to TAPS = 3 (repair buffers and the tie
+cells of flops without a reset), which gave 32,526 placed instances in P9.
+TAPS = 2 would land near 29,800 and TAPS = 4 above 40,000, so TAPS stays
+at 3. The mapping with unit-named cells (P7 on) gives 28,390 cells at
+TAPS = 3.
+
+P1: first placement of the real RTL
+-----------------------------------
+
+The first run on the full netlist placed 37,192 cells. Global placement
+stopped its routability loop without reaching its target:
 
 .. code-block:: text
 
-       28538 1.27E+06 cells
-      Chip area for module '\frc_interp': 1266956.851400
+   [INFO GPL-0041] Total routing overflow: 378.9051
+   [INFO GPL-0042] Number of overflowed tiles: 15903 (28.69%)
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
 
-The area includes the eight macros (8 x 93,181 um2 = 745,450 um2), so the
-standard cells come to about 521,500 um2 before scan replacement. The count
-is 28,538 cells against the specification's estimate of 32,000 placed
-instances. Placement adds buffers, so TAPS stays at 3 until a placed count
-is known. Only TAPS = 3 has been synthesized.
+The cell list showed 6,399 ``sg13g2_tiehi`` and 1,261 ``sg13g2_tielo``,
+one for each tied pin, because every flop of the kit has a reset pin and
+``repair_tie_fanout`` gives each load its own tie. The repair stage now
+shares a tie between the loads in one 20 um bin, up to the fanout limit of
+eight (P2: 7,660 ties down to 2,972, 37,192 instances down to 32,505).
+
+P2: global route on the first placement
+---------------------------------------
+
+.. code-block:: text
+
+   Metal2          151090        104389           69.09%             1 /  7 / 17681
+   Metal3          270315        167849           62.09%            12 /  2 / 7262
+   Metal4          376600        271922           72.20%             1 / 13 / 65631
+   Metal5          427331        180447           42.23%            11 /  1 / 4112
+   Total          1225336        724607           59.14%            25 / 23 / 94686
+
+Binning the congestion report by location put almost all vertical overflow
+over the west stack's macro pairs, where Metal2 and Metal4 have no
+capacity. The placement picture showed the units spread across several
+channels: both engines in the middle region, the window fill in both window
+channels, and the cross-check room (a partial blockage at its cells'
+centroid) sitting empty in the candidate channel with cells packed to 100%
+along its edges.
+
+P3 to P6: engines fenced into their channels
+--------------------------------------------
+
+Synthesis now maps each unit apart and flattens at the end, so every cell
+carries its unit's name (28,390 cells against 28,370). Global placement
+fences each engine with its two window wrappers into its channel, reaching
+260 um east of the stack, and drops the fences once placed. The engine
+channels grew from 180 to 230 um so that each fence holds its cells at 49%.
+The cross-check room was removed, since it emptied itself; the placement
+density of 0.60 already leaves 40% of every bin free for the late change.
+
+Three attempts failed in the placer before one ran:
+
+.. code-block:: text
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation ...
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing ...
+   [ERROR GPL-0301] Utilization 244.466 % exceeds 100%.
+
+The placer counted the notch's placement blockage (403,987 um2) into the
+fixed area of every fence, and measured a fence of two boxes by its bounding
+box, macros included. Fences are now single rectangles, and the notch
+blockage is lifted during global placement (no row reaches into the notch)
+and put back after it. P6 placed the engines in their channels, but global
+route overflow rose to 108,875.
+
+P7: scan chains across the stack
+--------------------------------
+
+Listing the nets whose pins lie on both sides of a west macro showed 297
+nets from one engine's accumulator flops straight to the other engine's
+cells. They were scan nets: the stitch sorted the flops by x and then by
+band, when it meant band and then x, so each chain ran up and down the
+whole die and crossed every macro. With the sort fixed, overflow fell from
+108,875 to 1,427 and routed demand from 790,091 to 314,470 tracks.
+
+The first global-route timing read -0.91 ns. The worst paths run through
+``sg13g2_buf_1`` fanout trees that placement repair built, each stage
+driving 0.2 pF with 1.2 ns slews (candidate generator to the motion
+engine's macro address). Setup repair after the clock tree and at global
+route is expected to resize these.
+
+P9: outline from the scan-replaced area
+---------------------------------------
+
+``make flow-outline`` on the scan-replaced netlist:
+
+.. code-block:: text
+
+   standard cells                     673338 um2 (34504 cells)
+   macros                             745444 um2 (8 macros)
+   notched core area                 2728428 um2 at 52%
+   die width                         2253.03 um
+   die height                        1408.14 um
+
+The floorplan snaps to the site and row grid, giving a 2253.12 x 1409.94 um
+die. pdngen had also made supply pins on Metal1 and Metal5 at the die edge,
+so only the TopMetal1 shapes are kept now. The crossing exceptions now
+start from the other clock only, so same-clock paths into ``check_config``
+and the register snapshots keep their setup and hold checks.

@@ -1,11 +1,14 @@
-include = "signoff/frc_interp.limits.toml"
+include = ["signoff/frc_interp.limits.toml", "signoff/frc_interp_sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/frc_interp/base/1_2_yosys.v"
-odb = "build/flow/final/frc_interp.odb"
-gds = "build/flow/final/frc_interp.gds"
+synth = "$flow/results/frc_interp/base/1_2_yosys.v"
+odb = "$flow/final/frc_interp.odb"
+gds = "$flow/final/frc_interp.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
