@@ -20,7 +20,14 @@ set notch_x [expr {round($width * (1.0 - $::env(FRC_NOTCH_WIDTH)) / $site_width)
 set notch_y [expr {round($height * (1.0 - $::env(FRC_NOTCH_HEIGHT)) / $row_height) * $row_height}]
 puts "Outline $width x $height um, notch from ($notch_x, $notch_y)"
 
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site CoreSite
+# Inset the core by two rows and eight sites
+# The rails on the outer rows and the via stacks on the TopMetal1 straps
+# reach half a width past the core edge, so the core stops short of the die.
+# An even number of rows keeps each rail's net where it was on the die.
+set margin_x [expr {8 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+initialize_floorplan -die_area "0 0 $width $height" \
+    -core_area "$margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]" -site CoreSite
 set site [[lindex [$block getRows] 0] getSite]
 
 # Align tracks with the cell grid
@@ -93,7 +100,7 @@ foreach {name orientation channel} $stack {
 set stack_right [expr {$::env(FRC_PIN_CHANNEL) + $macro_width}]
 
 # Place the checked vectors flush right below the notch
-set east_x [expr {$width - $macro_width}]
+set east_x [expr {$width - $margin_x - $macro_width}]
 set lower_y [expr {ceil($::env(FRC_EAST_MARGIN_SOUTH) / $row_height) * $row_height}]
 set upper_y [expr {floor(($notch_y - $::env(FRC_REQUEST_STRIP) - $macro_height) / $row_height) * $row_height}]
 place_macro -macro_name [[find_macro u_checked_vector_0] getName] -location [list $east_x $lower_y] -orientation MX -exact

@@ -22,8 +22,10 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(FRC_RAIL_WIDTH) -followpin
 set rails_apart [expr {9 * 3.78 - $::env(FRC_METAL5_STRAP_WIDTH)}]
 add_pdn_stripe -grid core -layer Metal5 -width $::env(FRC_METAL5_STRAP_WIDTH) \
     -pitch $::env(FRC_STRAP_PITCH) -offset [expr {3.78 - $::env(FRC_METAL5_STRAP_WIDTH)}] -spacing $rails_apart
+# The offset counts from the core edge, eight sites in from the die's.
+set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(FRC_TOP_STRAP_WIDTH) \
-    -pitch $::env(FRC_STRAP_PITCH) -offset [expr {$::env(FRC_STRAP_PITCH) / 4.0}]
+    -pitch $::env(FRC_STRAP_PITCH) -offset [expr {$::env(FRC_STRAP_PITCH) / 4.0 - $core_left}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
