@@ -142,6 +142,69 @@ flow-count: $(COUNT_INPUT)
 ci: bench-signoff ci-flow flow-test early-signoff
 
 # ----------------------------------------------------------------------------
+# Back end
+# ----------------------------------------------------------------------------
+
+FLOW_FINAL = $(FLOW_BUILD)/final
+FLOW_HANDOFF = $(FLOW_BUILD)/handoff
+FLOW_GDS = $(FLOW_FINAL)/$(DESIGN_NAME).gds
+
+.PHONY: flow-cts flow-global-route flow-route flow-final gds handoff signoff
+
+flow-cts: $(FLOW_BUILD)/9_cts.odb
+flow-global-route: $(FLOW_BUILD)/10_global_route.odb
+flow-route: $(FLOW_BUILD)/11_detail_route.odb
+flow-final: $(FLOW_FINAL)/$(DESIGN_NAME).odb
+gds: $(FLOW_GDS)
+handoff: $(FLOW_HANDOFF)/$(DESIGN_NAME).lef
+
+$(eval $(call flow_stage,9_cts,$(FLOW_BUILD)/8_detail_place.odb,flow/cts.tcl,flow/report_clock.tcl flow/report_slack.tcl))
+$(eval $(call flow_stage,10_global_route,$(FLOW_BUILD)/9_cts.odb,flow/global_route.tcl,flow/report_slack.tcl))
+$(eval $(call flow_stage,11_detail_route,$(FLOW_BUILD)/10_global_route.odb,flow/detail_route.tcl,))
+$(eval $(call flow_stage,12_finish,$(FLOW_BUILD)/11_detail_route.odb,flow/finish.tcl,flow/report_clock.tcl flow/report_slack.tcl))
+
+# Final database, beside the DEF, netlists and SPEF that the last stage writes
+$(FLOW_FINAL)/$(DESIGN_NAME).odb: $(FLOW_BUILD)/12_finish.odb
+	@cp $< $@
+	@echo "wrote $@"
+
+# GDS
+$(FLOW_BUILD)/stamps/gds: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
+	@$(STAMP) $@ $(FLOW_FINAL)/$(DESIGN_NAME).def flow/gds.py
+
+$(FLOW_GDS): $(FLOW_BUILD)/stamps/gds
+	@echo "== gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd in_def=$(FLOW_FINAL)/$(DESIGN_NAME).def -rd out_gds=$(@:.gds=.partial.gds) \
+	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+	@mv $(@:.gds=.partial.gds) $@
+	@grep -h "^== " $(FLOW_BUILD)/logs/gds.log
+
+# Hand-off views, one session a corner
+$(FLOW_BUILD)/stamps/handoff: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
+	@$(STAMP) $@ $< flow/views.tcl $(FLOW_INPUTS)
+
+$(FLOW_HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/stamps/handoff
+	@echo "== hand-off views"
+	@mkdir -p $(FLOW_HANDOFF)
+	@for corner in $(CORNERS); do \
+	  FRC_CORNER=$$corner FRC_INPUT=$(FLOW_FINAL)/$(DESIGN_NAME).odb FRC_FINAL=$(FLOW_FINAL) FRC_HANDOFF=$(FLOW_HANDOFF) \
+	    $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
+	  grep -h "^== " $(FLOW_BUILD)/logs/views_$$corner.log; \
+	done
+	@cp $(FLOW_FINAL)/$(DESIGN_NAME).v $(FLOW_FINAL)/$(DESIGN_NAME).sdc $(FLOW_HANDOFF)/
+	@cp $(foreach corner,$(CORNERS),$(FLOW_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(FLOW_HANDOFF)/
+	@echo "wrote $(FLOW_HANDOFF)"
+
+# Rebuild from the sources to GDS, then run every sign-off check and the
+# project's own checks, and name those that failed
+signoff: $(FLOW_GDS) handoff
+	@status=0; \
+	signoff run signoff/frc_interp.toml -D flow=$(FLOW_BUILD) --out build/signoff/frc_interp || { status=1; echo "FAILED: signoff run"; }; \
+	$(MAKE) --no-print-directory check-own SCAN_DB=$(FLOW_FINAL)/$(DESIGN_NAME).odb SCAN_NETLIST=$(FLOW_BUILD)/own/final.v || { status=1; echo "FAILED: own checks"; }; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 

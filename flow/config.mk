@@ -89,7 +89,8 @@ export FRC_SLACK_TARGET = -0.38
 
 # Clock tree
 # The Liberty fanout limit of 8 binds clock nets too, so leaves take eight
-# sinks at most and the root is buffered at a set distance.
+# sinks at most and the root is buffered at a set distance. Branches longer
+# than the wire limit are buffered after the tree is built.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
@@ -105,18 +106,28 @@ export FRC_SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_SLACK_MARGIN = 0.03
 
 # Global route
-export FRC_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# With 0.65 on Metal2 and 0.5 on Metal3 the router still overflowed after
+# 30 rounds; these routed clean in under three minutes.
+export FRC_LAYER_ADJUSTMENTS = Metal2 0.45 Metal3 0.3 Metal4 0.1 Metal5 0.1
 export FRC_CONGESTION_ITERATIONS = 30
+# Setup is repaired to a small margin at global route, since extraction
+# later reads it better than the estimate here.
+export FRC_ROUTE_SETUP_MARGIN = 0.05
+# Nets between channels run round the macros, so long wires are buffered.
+export FRC_MAX_WIRE_LENGTH = 500
 export FRC_ANTENNA_CELL = sg13g2_antennanp
 export FRC_ANTENNA_ITERATIONS = 5
 
-# Detailed route and final views
+# Detailed route
 # Plain fill only, since the decap cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export RCX_RULES = $(FRC_PLATFORM_DIR)/rcx_patterns.rules
-# Capacitance scale of each corner's SPEF against the nominal rules
-export FRC_RC_SCALE = slow 1.12 fast 0.88
 export FRC_ANTENNA_ROUTE_ROUNDS = 3
+
+# Final views
+# The rules hold one nominal model, and each corner's SPEF scales its
+# capacitance.
+export RCX_RULES = $(FRC_PLATFORM_DIR)/rcx_patterns.rules
+export FRC_RC_SCALE = slow 1.12 fast 0.88
 # The SRAM layout's empty bit-cell placeholders
 export FRC_GDS_ALLOW_EMPTY = RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 

@@ -56,7 +56,7 @@ proc verdict {name problems} {
 # Read the design and the settings
 foreach variable {FRC_INPUT FRC_CORE_AREA FRC_ASPECT FRC_NOTCH_WIDTH FRC_NOTCH_HEIGHT FRC_UTILIZATION
                   FRC_CORE_CHAINS FRC_REG_CHAINS FRC_MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-                  FRC_PIN_LAYER_H FRC_PIN_LAYER_V FRC_SLOW_LIBS} {
+                  FRC_PIN_LAYER_H FRC_PIN_LAYER_V FRC_SLOW_LIBS FRC_FENCE_REACH PLACE_DENSITY} {
     if {![info exists ::env($variable)]} {
         puts "FAIL setting $variable is not given (run through make)"
         exit 1
@@ -122,9 +122,13 @@ if {abs($width - $expected_width) > 0.48 || abs($height - $expected_height) > 3.
     lappend problems [format "outline %.2f x %.2f um, the area target gives %.2f x %.2f um" \
         $width $height $expected_width $expected_height]
 }
-if {[$die xMin] != 0 || [$die yMin] != 0 || [$core xMin] != [$die xMin] || [$core yMin] != [$die yMin]
-    || [$core xMax] != [$die xMax] || [$core yMax] > [$die yMax]} {
-    lappend problems "core [$core xMin] [$core yMin] [$core xMax] [$core yMax] is not the die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+# The core is inset by eight sites and two rows, so that the outer rails stay
+# inside the die.
+set inset_x [expr {round(8 * 0.48 * $dbu)}]
+set inset_y [expr {round(2 * 3.78 * $dbu)}]
+if {[$die xMin] != 0 || [$die yMin] != 0 || [$core xMin] != $inset_x || [$core yMin] != $inset_y
+    || [$core xMax] != [$die xMax] - $inset_x || [$core yMax] > [$die yMax] - $inset_y} {
+    lappend problems "core [$core xMin] [$core yMin] [$core xMax] [$core yMax] is not inset by 8 sites and 2 rows in the die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 }
 verdict [format "outline %.2f x %.2f um, aspect %.3f" $width $height [expr {$width / $height}]] $problems
 
@@ -301,8 +305,8 @@ foreach {name orientation region} $macro_plan {
         set west_right [expr {max($west_right, [$box xMax])}]
     } else {
         set east_left [expr {min($east_left, [$box xMin])}]
-        if {[$box xMax] != [$die xMax]} {
-            lappend problems "$name is not flush with the east edge"
+        if {[$box xMax] != [$core xMax]} {
+            lappend problems "$name is not flush with the core's east edge"
         }
     }
 }
@@ -337,25 +341,99 @@ if {$upper ne "NULL"} {
 }
 verdict "[llength $macros] macros placed by the plan" $problems
 
-# Room around the cross-check
+# Engines in their channels
+# Each engine's cells must lie between its two window macros or in the mouth
+# east of the stack, so that its reads need not cross the stack.
 set problems {}
-set rooms 0
-foreach blockage [$block getBlockages] {
-    set density [$blockage getMaxDensity]
-    if {$density <= 0 || $density >= 100} {
+foreach {engine lower_name upper_name} {
+    u_motion_engine u_motion_window_1 u_motion_window_0
+    u_disparity_engine u_disparity_window_0 u_disparity_window_1
+} {
+    set lower [$block findInst "$lower_name.u_macro"]
+    set upper [$block findInst "$upper_name.u_macro"]
+    if {$lower eq "NULL" || $upper eq "NULL"} {
+        lappend problems "$lower_name or $upper_name not found"
         continue
     }
-    incr rooms
-    set box [$blockage getBBox]
-    if {[$box xMin] < $west_right || [$box xMax] > $east_left} {
-        lappend problems [format "the room at x %.0f to %.0f um leaves the middle region" \
-            [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+    set bottom [[$lower getBBox] yMax]
+    set top [[$upper getBBox] yMin]
+    set reach [expr {$west_right + round($::env(FRC_FENCE_REACH) * $dbu)}]
+    set inside 0
+    set total 0
+    foreach instance [$block getInsts] {
+        if {![string match "$engine.*" [$instance getName]]} {
+            continue
+        }
+        incr total
+        lassign [$instance getLocation] x y
+        if {$y >= $bottom && $y < $top && $x < $reach} {
+            incr inside
+        }
+    }
+    if {!$total} {
+        lappend problems "no cell of $engine found"
+    } elseif {$inside < 0.95 * $total} {
+        lappend problems "$inside of $total cells of $engine in its channel"
+    } else {
+        puts "     $inside of $total cells of $engine in its channel"
     }
 }
-if {$rooms != 1} {
-    lappend problems "$rooms partial blockages, one is planned around u_cross_check"
+verdict "engines in their window channels" $problems
+
+# Room beside the cross-check
+# The late change adds cells next to the cross-check, so the rows around its
+# cells must keep the free share that the placement density leaves.
+set problems {}
+set x_sum 0.0
+set y_sum 0.0
+set count 0
+foreach instance [$block getInsts] {
+    if {[string match "u_cross_check.*" [$instance getName]]} {
+        lassign [$instance getLocation] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr count
+    }
 }
-verdict "room around the cross-check" $problems
+if {!$count} {
+    lappend problems "no cell of u_cross_check found"
+} else {
+    set half [expr {round(100 * $dbu)}]
+    set window [list [expr {round($x_sum / $count) - $half}] [expr {round($y_sum / $count) - $half}] \
+        [expr {round($x_sum / $count) + $half}] [expr {round($y_sum / $count) + $half}]]
+    lassign $window left bottom right top
+    set row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set dx [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+        set dy [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+        if {$dx > 0 && $dy > 0} {
+            set row_area [expr {$row_area + double($dx) * $dy}]
+        }
+    }
+    set cell_area 0.0
+    foreach instance [$block getInsts] {
+        set master [$instance getMaster]
+        if {[$master isBlock] || [string match "sg13g2_fill*" [$master getName]]} {
+            continue
+        }
+        set box [$instance getBBox]
+        set dx [expr {min([$box xMax], $right) - max([$box xMin], $left)}]
+        set dy [expr {min([$box yMax], $top) - max([$box yMin], $bottom)}]
+        if {$dx > 0 && $dy > 0} {
+            set cell_area [expr {$cell_area + double($dx) * $dy}]
+        }
+    }
+    set density [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
+    set limit [expr {$::env(PLACE_DENSITY) + 0.05}]
+    if {$density > $limit} {
+        lappend problems [format "cells fill %.0f%% of the rows within 100 um of the cross-check, more than %.0f%%" \
+            [expr {100 * $density}] [expr {100 * $limit}]]
+    } else {
+        puts [format "     cells fill %.0f%% of the rows within 100 um of the cross-check" [expr {100 * $density}]]
+    }
+}
+verdict "room beside the cross-check" $problems
 
 # Pins on their sides
 set problems {}

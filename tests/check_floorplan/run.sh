@@ -69,12 +69,14 @@ fi
 grep "^== " "$work/break.log"
 
 # Broken inputs
-expect_failure "floorplan check on a turned macro and a moved pin" "$work/floorplan_broken.log" \
+expect_failure "floorplan check on a turned macro, a moved pin and a moved engine" "$work/floorplan_broken.log" \
     scripts/check_floorplan.tcl "$broken" "$SDC_FILE" \
     '^FAIL [0-9]+ macros placed by the plan' \
     'u_vector_row_0 is R180' \
     '^FAIL [0-9]+ signal pins on their sides' \
-    'pix_valid at \([0-9]+, [0-9]+\) is not on the east edge'
+    'pix_valid at \([0-9]+, [0-9]+\) is not on the east edge' \
+    '^FAIL engines in their window channels' \
+    '^FAIL room beside the cross-check'
 expect_failure "constraint check on a port that the SDC misses" "$work/constraints_port.log" \
     flow/check_constraints.tcl "$broken" "$SDC_FILE" \
     '^FAIL every endpoint constrained' \
@@ -82,7 +84,7 @@ expect_failure "constraint check on a port that the SDC misses" "$work/constrain
 expect_failure "constraint check on a pattern that matches nothing" "$work/constraints_pattern.log" \
     flow/check_constraints.tcl "$good" tests/cases/sdc_unmatched_pattern.sdc \
     '^FAIL every pattern of the SDC matches an object' \
-    "pin '\*\.check_config\*_reg/D' not found"
+    "pin '\*\.check_configuration\*_reg/D' not found"
 expect_failure "constraint check on a missing clock" "$work/constraints_clock.log" \
     flow/check_constraints.tcl "$good" tests/cases/sdc_missing_clock.sdc \
     '^FAIL clocks ' \
