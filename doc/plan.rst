@@ -440,6 +440,15 @@ seen in the figure.
 At 128 cycles a block the output still runs 2.4 times faster than video needs
 (308 cycles a block).
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 374f05a: the files under ``rtl/`` are
+unchanged since then, and the first full pass to GDS called for no RTL
+change (runs record, F4). The outline below was derived from that RTL's
+scan-replaced netlist and is fixed with it. A later change to the RTL goes
+through the late-change flow, as a patch applied to a copy.
+
 Floorplan
 ---------
 

@@ -18,6 +18,17 @@ P6     9778858-   detailed placement  -0.030    -0.030     -0.278      108,875  
 P7     9778858    detailed placement  +0.089    0          -0.293      1,427        n/a     661,743        32,547
 P7     9778858    global route        -0.91     -13.46     not read    1,427        n/a     661,743        32,547
 P9     38a375e    detailed placement  +0.179    0          -0.294      see below    n/a     662,176        32,526
+F2     06ebad8    detailed placement  -0.006    -0.011     -0.294      1,439        n/a     671,116        33,755
+T1     06ebad8    detailed placement  +0.166    0          -0.293      1,578        n/a     669,388        33,616
+F2     06ebad8    global route        -0.53     -8.80      not read    1,439        n/a     671,116        33,755
+T1     06ebad8    global route        -0.42     -11.68     not read    1,578        n/a     669,388        33,616
+F2     06ebad8    clock tree          -0.004    -0.004     +0.009      n/a          n/a     n/a            n/a
+F4     a6ef75a    clock tree          -0.257    -1.935     +0.024      n/a          n/a     n/a            n/a
+F4     a6ef75a    global route        -0.891    -7.485     -0.149      0            n/a     n/a            n/a
+F4a    3c6208c-   global route        +0.057    0          +0.009      0            n/a     n/a            n/a
+F4a    3c6208c-   sign-off            -0.730    -26.57     -0.319      n/a          0       see below      see below
+F4     3c6208c    global route        +0.052    0          +0.028      0            n/a     n/a            n/a
+F4     3c6208c    finish, extracted   -0.918    -36.06     -0.301      n/a          0       n/a            n/a
 =====  =========  ==================  ========  =========  ==========  ===========  ======  =============  ============
 
 Hold is read before any hold repair, which waits for the clock tree. The
@@ -143,3 +154,107 @@ die. pdngen had also made supply pins on Metal1 and Metal5 at the die edge,
 so only the TopMetal1 shapes are kept now. The crossing exceptions now
 start from the other clock only, so same-clock paths into ``check_config``
 and the register snapshots keep their setup and hold checks.
+
+F2: the scan enable and the flow's own constraints
+--------------------------------------------------
+
+The first clock tree on P9 reported 6,968 slew violations, all on the
+scan enable's 6,806 SCE pins (73 ns slew against 2.51 ns). Repair had left
+the net alone because the functional constraints hold ``scan_en`` at 0. The
+flow now reads ``constraints/frc_interp_flow.sdc``, which leaves both scan
+controls free, and sign-off still reads the two mode files. The first try
+timed the scan enable's ``clk_reg`` input delay against ``clk_core`` flops
+(-6.78 ns, a pairing with no meaning for a static control), so that pairing
+is cut in the flow constraints only, with its reason beside it. Placement
+then added about 1,200 buffers (33,755 instances) and the tree had no slew
+violation left.
+
+Global routing of F2 with the stock adjustments (0.65, 0.5, 0.15, 0.15)
+spent 30 congestion iterations at a time, and started again after each
+clock net whose non-default rule it dropped (four rounds in 25 minutes).
+The run was stopped, and the adjustments are now 0.45, 0.3, 0.1 and 0.1:
+the design uses under a quarter of the tracks, and the remaining overflow
+sat in a few spots over the macro pairs and over checked vector 1.
+
+T1: timing-driven placement
+---------------------------
+
+F2 again with ``GPL_TIMING_DRIVEN=1``. Placed slack improved (+0.166 against
+-0.006 ns), but at global route the difference shrank to 0.11 ns of worst
+slack and total negative slack was worse (-11.68 against -8.80 ns), with
+more overflow (1,578 against 1,439). Global placement took 3 minutes on
+four threads against 46 s on eight. Timing-driven placement stays off.
+
+F4: core inset, lower adjustments, repair at global route
+---------------------------------------------------------
+
+The rails of the outer rows and the TopMetal1 via stacks reached up to
+0.63 um past the die edge, because the core filled the die. The core is now
+inset by two rows and eight sites, and the TopMetal1 offset counts from the
+core edge so that the straps keep their place on the die. An inset of one
+row failed in pdngen (PDN-0179, unrepaired Metal1 channels beside the west
+macros), because it swapped the nets of every rail.
+
+Global routing then converged with no overflow (3,571,336 um of wire), but
+timing at global route read -0.891 ns, with 0.149 ns of hold missed at the
+slow corner. The worst path ends in the disparity engine's position
+registers and starts in the candidate generator, where an
+``sg13g2_a22oi_1`` drives 0.26 pF with a 3.3 ns slew. The global-route
+stage now repairs slew, setup and hold on global-route parasitics and
+routes the changed nets again.
+
+F4a: the first routed database and the first whole sign-off
+------------------------------------------------------------
+
+With repair on global-route parasitics (``repair_design -max_wire_length
+500``, setup and hold repair, and a second setup repair after the antenna
+diodes), global route closed at +0.057 ns setup and +0.009 ns hold. F4a is
+that database, made with the global-route script before its Metal4
+adjustment over the SRAMs was added (not committed in that form), routed by
+``flow/detail_route.tcl`` and finished by ``flow/finish.tcl`` by hand in a
+folder of its own. Detailed routing ended with no violation and one antenna
+violation after three repair rounds, so the stage now stops on router
+violations only and leaves antennas to sign-off.
+
+``signoff run signoff/frc_interp.toml -D flow=build/f4a --record`` gave:
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed
+   FAIL  crossings    1 of 2 items passed
+   FAIL  antenna      0 of 1 items passed      net13907, ratio 436.44 against 200
+   FAIL  electrical   11 of 19 items passed    A_DIN slew 0.7834 ns (0.5952), A_DOUT load 93.37 fF (64)
+   FAIL  slack        30 of 39 items passed    setup -0.72964 ns, 94 of 14324 endpoints
+                                               hold -0.31914 ns slow, -0.18583 ns fast
+   FAIL  equiv        4 of 6 items passed      scan not yet listed as inserted
+   FAIL  clocks       13 of 16 items passed    port skew 0.61388 ns (0.5), clock slew 264 ps at typical (150)
+   PASS  lock, design, size, bench, placement, grid, coverage, macros,
+         parasitics, corners, routing, power, exceptions, constrained,
+         sdc, ir, gatesim, lvs, mutants
+
+The structure, crossing and equivalence failures were missing entries of
+the configuration (constant and unread reserved bits, the handshake's
+synchronizers and qualified words, scan inserted at layout), which are now
+listed. The rest are design misses, entered in ``signoff/pending``:
+
+- Setup. The worst paths start at the candidate generator's slot fields
+  and end at the engines' macro address registers. These nets run from the
+  candidate channel round the west stack into an engine channel, and
+  extraction reads them about 0.8 ns slower than the global-route estimate.
+- Hold and port skew. The extracted clock tree of the rerun F4 shows
+  2.285 to 3.657 ns of insertion at the slow corner (1.373 ns of skew),
+  against 0.906 ns of skew estimated after the tree. Hold misses are scan
+  hops between registers on early and late leaves, and the pixel output
+  registers sit on an early leaf.
+- Electrical. Some window and vector-row capture registers are too far
+  from their macro's pins, so the macro outputs see up to 93 fF.
+
+F4: the committed back end
+--------------------------
+
+F4 reran the clock tree, global and detailed route and the finish with the
+committed scripts, whose global route now keeps vertical routes off the
+SRAMs' Metal4. It reached the same global-route figures (+0.052 ns setup,
++0.028 ns hold at the fast corner) and again one antenna violation after
+detailed routing. The finish stage's own extracted timing reads -0.918 ns
+setup and -0.301 ns hold at the slow corner.

@@ -9,48 +9,125 @@ pixels a cycle. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, and the review findings with their
 fixes are in `doc/design_review.rst`.
 
-No layout picture exists yet: the design has not been placed on the real
-RTL (see What is open).
+![placed frc_interp](runs/frc_interp_placed.png)
+
+The picture is the placed design of run P9 (`runs/runs.rst`): the west
+stack of six window and vector-row macros with the engines in their
+channels, the middle region, and the checked-vector pair below the notch.
 
 ## Status
 
-The design is **not signed off**. Figures below come from commit 667ce50,
-with the runs named in the last column.
+The design is **not signed off**. Figures below come from commit
+3c6208c (runs F4 and F4a in `runs/runs.rst`; `runs/signoff.csv` holds the recorded sign-off figures), with the runs named in the last column.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| block cycles (sustained workload) | at most 48 | 48.000 | bench `test=workload`, Verilator on the RTL |
-| pixel pair cycles | at most 1.0 | 1.0000 | bench `test=workload` |
+| block cycles, sustained workload | at most 48 | 48 | bench `test=workload` (RTL, and both netlists in sign-off F4a) |
+| pixel pair cycles | at most 1.0 | 1.0 | bench `test=workload` |
 | estimator held cycles | printed | 0 | bench `test=workload` |
-| size | about 32,000 placed instances | 28,538 synthesized cells | runs/runs.rst, synth-real |
-| core clock 133 MHz, slow corner | setup and hold met | not yet timed | none |
-| register clock 50 MHz | met | not yet timed | none |
-| outline, pins, grid, IR drop, DRC, LVS | specification | not yet built | none |
+| placed instances | about 32,000 | 33,800 (TAPS = 3) | F4, `make flow-count` after detailed placement |
+| core clock 133 MHz, setup at slow | met | -0.730 ns, 94 endpoints | sign-off F4a |
+| hold, every corner | met | -0.319 ns slow, -0.186 ns fast | sign-off F4a |
+| register clock 50 MHz | met | met | sign-off F4a |
+| port budgets and skew | met | budgets met; port skew 0.614 ns against 0.5 ns on 8 pixel registers | sign-off F4a (clocks) |
+| slew and capacitance | Liberty limits | 8 macro input slews, 11 macro output loads over | sign-off F4a (electrical) |
+| outline | 1.6:1, notched 35% x 40%, 52% from scan-replaced cells | 2253.12 x 1409.94 um, 51.9% on the notched core | F4, `make flow-check` |
+| pins, layers, grid on Metal5 and TopMetal1 | specification | met | F4, `make flow-check`, sign-off grid |
+| routing DRC | zero | 0 router violations, routing check passed | sign-off F4a |
+| antennas | zero | 1 net over (ratio 436 against 200) | sign-off F4a |
+| static IR drop | at most 3% per rail | 0.18% VDD, 0.10% VSS, fed at 150 um TopMetal2 crossings | sign-off F4a |
+| DRC and LVS (KLayout decks) | clean | LVS clean; DRC not finished when the figures were taken | sign-off F4a |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make ci` |
+| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `make ci` |
 
-Closed: the specification, interface and review table; the reference model;
-the full RTL at TAPS = 3 (all six units, register file, crossings, wrappers,
-all eight macros); the self-checking testbench, whose runs pass on the RTL
-except `test=domain_reset` (listed in `signoff/pending`); synthesis through ORFS
-with the project's own script.
+## What is closed and what is open
 
-Open: placement on the notched floorplan with the real RTL (the flow scripts
-for floorplan, scan replacement, grid and placement exist in `flow/` and
-were exercised only on a stand-in), timing, the floorplan check in CI,
-`signoff run --early`, mutants, coverage, clock tree, routing, GDS and the
-full sign-off. The locked limits give `cells = 64000`, twice the
-specification's estimate of 32,000 cells; this is recorded as the project's
-own pending row `size_limit` in `signoff/pending`.
+Closed:
+
+- the specification, interface and review table, with a run or check named
+  for every finding, and the reference model;
+- the full RTL at TAPS = 3, frozen as of commit 374f05a (doc/plan.rst, RTL
+  freeze), and the outline derived from it: a 2253.12 x 1409.94 um die
+  with a 788.64 x 563.22 um notch;
+- the self-checking testbench: all ten runs pass on the RTL, on the
+  synthesized netlist and on the final netlist (sign-off gatesim), with
+  27 of 30 and 18 of 20 mutants caught and 99.6% line coverage;
+- the flow from synthesis to GDS and hand-off views in the project's own
+  Tcl stages, with the engines fenced into their window channels, global
+  routing without overflow and detailed routing without violations;
+- the project's own checks: floorplan, constraints, scan shift through all
+  eight chains, four-state reset simulation, each seen to fail on a bad
+  input;
+- in the whole sign-off of run F4a: placement, grid, macros, routing,
+  static IR drop, LVS, power, gate-level simulation, constraints and
+  exceptions.
+
+Open (each with its figure in `signoff/pending`):
+
+- setup at the slow corner (-0.730 ns on 94 endpoints), from the candidate
+  generator's slot fields to the engines' macro addresses;
+- hold (-0.319 ns slow, -0.186 ns fast), clock slew at the typical corner
+  and port skew at the pixel outputs, all from an extracted clock tree with
+  1.37 ns of skew where 0.9 ns was estimated;
+- slew and load at some SRAM pins, whose capture registers are placed too
+  far away;
+- one antenna violation left after three repair rounds;
+- the DRC result of the KLayout decks, which had not finished when these
+  figures were taken;
+- the late change (ECO) has not started.
+
+The sign-off configuration now lists the scan inserted at layout, the
+handshake's crossings and the reserved port bits; run F4a failed those
+items only for want of these entries, and run F4 on the committed scripts
+is the first to judge them.
 
 ## Tools
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus and KLayout,
-with the IHP SG13G2 kit in `$PDK_ROOT`.
+with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
+`python3` where they are missing and checks that the rest is present.
 
 ## Test command
 
     make ci
 
-This runs `signoff run signoff/frc_interp.toml --only lock,design,bench`
-and synthesis. `.ci/run` calls it. Make `build/` a link to a folder under
-/var/cache before you run anything.
+`.ci/run` calls it. It runs, in about 20 minutes on four cores:
+
+- `signoff run signoff/frc_interp.toml --only lock,design,bench,mutants,coverage`;
+- synthesis and the flow through global placement and scan stitching;
+- the floorplan check (utilization on the notched area, keep-outs, pin
+  sides, macro orientation, chains and routing layers) and the constraint
+  check in the flow, functional and shift constraints;
+- the same two checks on deliberately broken inputs, each of which must fail;
+- `signoff run --early` on the stitched placement.
+
+Make `build/` a link to a folder under /var/cache before you run anything.
+
+## Other targets
+
+| target | what it does |
+|---|---|
+| `make flow` | synthesis to detailed placement, the floorplan check and the placed picture |
+| `make flow-route`, `make flow-final`, `make gds` | clock tree, global and detailed routing, fill, the final database and the GDS |
+| `make handoff` | LEF, Liberty for each corner, netlist, SPEF and SDC in `build/flow/handoff` |
+| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff run` |
+| `make check-own` | the project's own checks: a scan shift through every chain and a four-state reset simulation |
+| `make flow-outline`, `make flow-count`, `make power-sources` | the derived outline, the placed instance count, and the supply feed points |
+
+## Own checks
+
+`signoff` makes every sign-off check. The project's own scripts cover only
+what it doesn't measure:
+
+- `scripts/scan_shift`: shifts a pattern through all eight chains of a
+  netlist and fails on a lost bit or a wrong chain length;
+- `scripts/xcheck`: an Icarus four-state run of the RTL in which no control
+  output may be unknown after both resets;
+- `scripts/check_floorplan.tcl` and `flow/check_constraints.tcl`: the
+  floorplan and constraint checks in CI;
+- `scripts/count_cells.tcl`: the placed instance count against the
+  specification's estimate of 32,000.
+
+The design has one level, so flat timing is the timing that `signoff`
+reports, and no script of the project's own repeats it.
