@@ -61,3 +61,24 @@ scheme = "qualified"
 from = ["u_handshake_sync.status_source[*]_reg"]
 to = ["u_handshake_sync.snapshot_block_count[*]_reg", "u_handshake_sync.snapshot_frame_count[*]_reg", "u_handshake_sync.snapshot_held_cycles[*]_reg", "u_handshake_sync.snapshot_work_cycles[*]_reg"]
 reason = "the status words are held by the core until acknowledged, and the register side loads them when the synchronized status toggle changes"
+
+# Port bits that the interface specification fixes or reserves
+[[allow]]
+what = "constant_output"
+names = ["fvec_data[31]", "ref_req_prior_addr[22]", "ref_req_prior_addr[23]", "ref_req_current_addr[22]", "ref_req_current_addr[23]"]
+reason = "bit 31 of a finished vector and bits 23:22 of a reference address read 0 by the interface specification"
+
+[[allow]]
+what = "constant_output"
+names = ["fvec_data[27]", "fvec_data[28]"]
+reason = "the occlusion label is always 0 under the base rule; the late change's occlusion rule drives it"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_tag[3]", "fill_tag[4]", "fill_tag[5]", "fill_tag[6]", "fill_tag[7]", "tvec_data[25]", "tvec_data[26]", "tvec_data[27]", "tvec_data[28]", "tvec_data[29]", "tvec_data[30]", "tvec_data[31]"]
+reason = "reserved and ignored bits of the fill tag and of a temporal vector, by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the only writable register, CHECK, holds bits 11:0; the others read 0"
