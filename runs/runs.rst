@@ -258,3 +258,28 @@ SRAMs' Metal4. It reached the same global-route figures (+0.052 ns setup,
 +0.028 ns hold at the fast corner) and again one antenna violation after
 detailed routing. The finish stage's own extracted timing reads -0.918 ns
 setup and -0.301 ns hold at the slow corner.
+
+After the configuration entries were added, partial runs on the F4
+database (``--only structure`` and ``--only crossings,equiv``) passed:
+structure 7 of 7 (7 constant outputs and 32 unread inputs listed),
+crossings 7 of 7, and equivalence with the synthesized netlist 6 of 6 with
+``scan_en`` held at 0. The ``rtl`` check of run F4a (final netlist against
+the RTL) failed for the same want of the scan entry, after 43 minutes.
+
+The KLayout DRC of run F4a found 2,580 ``M2.b`` markers on a line at
+y = 881.8 um and 516 ``NW.b1`` markers between 808 and 955 um: the seams
+where vector row 1 meets motion window 1 and disparity window 1 meets
+vector row 0. The plan puts those pairs back to back, and the floorplan
+abuts them exactly, so their edge shapes stand 0.05 um apart. Sign-off's
+drc check passed (3 of 3, density not checked), since it takes the macros
+as black boxes and these markers involve only macro shapes. The next
+floorplan leaves a gap between the pairs.
+
+The whole run ended ``SIGNOFF FAIL``: 21 checks passed; equiv, rtl,
+structure, crossings, antenna, slack, clocks and electrical failed. Its
+figures are in ``runs/signoff.csv`` (power 46.045 mW, setup -0.72964 ns,
+hold -0.31918 ns).
+
+``make scan-sim`` on the final netlist of F4 shifted 1,019 bits through
+each of the seven ``clk_core`` chains (955 flops) and 1,776 through the
+``clk_reg`` chain (198 flops) with no bit lost.

@@ -36,7 +36,7 @@ The design is **not signed off**. Figures below come from commit
 | routing DRC | zero | 0 router violations, routing check passed | sign-off F4a |
 | antennas | zero | 1 net over (ratio 436 against 200) | sign-off F4a |
 | static IR drop | at most 3% per rail | 0.18% VDD, 0.10% VSS, fed at 150 um TopMetal2 crossings | sign-off F4a |
-| DRC and LVS (KLayout decks) | clean | LVS clean; DRC not finished when the figures were taken | sign-off F4a |
+| DRC and LVS (KLayout decks) | clean | both clean, macros as black boxes; 2,580 M2.b and 516 NW.b1 markers where macro pairs abut (own row `macro_seams`) | sign-off F4a |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `make ci` |
 | coverage | 90% lines and branches | 99.6% lines, 99.2% branches | `make ci` |
 
@@ -58,9 +58,10 @@ Closed:
 - the project's own checks: floorplan, constraints, scan shift through all
   eight chains, four-state reset simulation, each seen to fail on a bad
   input;
-- in the whole sign-off of run F4a: placement, grid, macros, routing,
-  static IR drop, LVS, power, gate-level simulation, constraints and
-  exceptions.
+- in the whole sign-off of run F4a (21 checks passed): placement, grid,
+  macros, routing, static IR drop, DRC and LVS, power (46.0 mW on the
+  sustained workload), gate-level simulation, mutants, coverage,
+  constraints and exceptions.
 
 Open (each with its figure in `signoff/pending`):
 
@@ -72,14 +73,18 @@ Open (each with its figure in `signoff/pending`):
 - slew and load at some SRAM pins, whose capture registers are placed too
   far away;
 - one antenna violation left after three repair rounds;
-- the DRC result of the KLayout decks, which had not finished when these
-  figures were taken;
+- the back-to-back macro pairs of the west stack abut: sign-off's DRC
+  passes with the macros as black boxes, but the deck marks 2,580 Metal2
+  and 516 n-well spacing places along the two seams, so the pairs need a
+  gap;
 - the late change (ECO) has not started.
 
 The sign-off configuration now lists the scan inserted at layout, the
-handshake's crossings and the reserved port bits; run F4a failed those
-items only for want of these entries, and run F4 on the committed scripts
-is the first to judge them.
+handshake's crossings and the reserved port bits. Run F4a failed structure,
+crossings, equivalence and the RTL comparison only for want of these
+entries; on the F4 database, partial runs then passed structure, crossings
+and equivalence. The RTL comparison with the scan entry has not been run to
+its end yet.
 
 ## Tools
 
