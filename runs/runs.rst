@@ -283,3 +283,9 @@ hold -0.31918 ns).
 ``make scan-sim`` on the final netlist of F4 shifted 1,019 bits through
 each of the seven ``clk_core`` chains (955 flops) and 1,776 through the
 ``clk_reg`` chain (198 flops) with no bit lost.
+
+Shift mode on the F4 placement (``constraints/frc_interp_shift.sdc``, ideal
+clocks, placement parasitics): setup +35.72 ns at the slow corner, hold
+-0.291 ns at the fast corner before the hold repair that follows the
+clock tree. After routing, sign-off's shift-mode hold misses are the same
+scan hops as in the functional mode.

@@ -11,7 +11,7 @@ fixes are in `doc/design_review.rst`.
 
 ![placed frc_interp](runs/frc_interp_placed.png)
 
-The picture is the placed design of run P9 (`runs/runs.rst`): the west
+The picture is the placed design of run F4 (`runs/runs.rst`): the west
 stack of six window and vector-row macros with the engines in their
 channels, the middle region, and the checked-vector pair below the notch.
 
@@ -69,7 +69,7 @@ Open (each with its figure in `signoff/pending`):
   generator's slot fields to the engines' macro addresses;
 - hold (-0.319 ns slow, -0.186 ns fast), clock slew at the typical corner
   and port skew at the pixel outputs, all from an extracted clock tree with
-  1.37 ns of skew where 0.9 ns was estimated;
+  1.37 ns of skew (F4) where 0.9 ns was estimated;
 - slew and load at some SRAM pins, whose capture registers are placed too
   far away;
 - one antenna violation left after three repair rounds;
@@ -77,6 +77,9 @@ Open (each with its figure in `signoff/pending`):
   passes with the macros as black boxes, but the deck marks 2,580 Metal2
   and 516 n-well spacing places along the two seams, so the pairs need a
   gap;
+- `make signoff` has not yet been run from a clean checkout in one go: the
+  F4 database was built stage by stage with the same targets, and F4a was
+  finished by hand (see its record);
 - the late change (ECO) has not started.
 
 The sign-off configuration now lists the scan inserted at layout, the
@@ -97,7 +100,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
 
     make ci
 
-`.ci/run` calls it. It runs, in about 20 minutes on four cores:
+`.ci/run` calls it. It runs, in 16 minutes on four cores (950 s from an empty build folder and an empty HOME, commit bae33a1):
 
 - `signoff run signoff/frc_interp.toml --only lock,design,bench,mutants,coverage`;
 - synthesis and the flow through global placement and scan stitching;
