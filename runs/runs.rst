@@ -29,6 +29,7 @@ F4a    3c6208c-   global route        +0.057    0          +0.009      0        
 F4a    3c6208c-   sign-off            -0.730    -26.57     -0.319      n/a          0       see below      see below
 F4     3c6208c    global route        +0.052    0          +0.028      0            n/a     n/a            n/a
 F4     3c6208c    finish, extracted   -0.918    -36.06     -0.301      n/a          0       n/a            n/a
+F4     3c6208c    sign-off, partial   -0.918    -36.94     -0.301      n/a          0       n/a            n/a
 =====  =========  ==================  ========  =========  ==========  ===========  ======  =============  ============
 
 Hold is read before any hold repair, which waits for the clock tree. The
@@ -289,3 +290,12 @@ clocks, placement parasitics): setup +35.72 ns at the slow corner, hold
 -0.291 ns at the fast corner before the hold repair that follows the
 clock tree. After routing, sign-off's shift-mode hold misses are the same
 scan hops as in the functional mode.
+
+The whole sign-off on F4 (``-D flow=build/f4 --record``) had not ended at
+landing. Its checks that had ended by then agree with F4a: setup
+-0.91766 ns on 108 endpoints (candidate generator to the disparity
+engine's macro address), hold -0.30064 ns at the slow corner, port skew
+0.62802 ns, clock slew 253.89 ps at typical, SRAM pin slew 0.7973 ns and
+load 97.79 fF, and one antenna net. Crossings, equivalence, LVS, IR drop,
+gate-level simulation, routing and placement passed; structure failed
+because the run started before the reserved port bits were listed.
