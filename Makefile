@@ -181,18 +181,18 @@ $(FLOW_GDS): $(FLOW_BUILD)/stamps/gds
 
 # Hand-off views, one session a corner
 $(FLOW_BUILD)/stamps/handoff: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(FLOW_INPUTS)
+	@$(STAMP) $@ $< flow/views.tcl $(FLOW_INPUTS) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC)
 
 $(FLOW_HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/stamps/handoff
 	@echo "== hand-off views"
 	@mkdir -p $(FLOW_HANDOFF)
 	@for corner in $(CORNERS); do \
-	  FRC_CORNER=$$corner FRC_INPUT=$(FLOW_FINAL)/$(DESIGN_NAME).odb FRC_FINAL=$(FLOW_FINAL) FRC_HANDOFF=$(FLOW_HANDOFF) \
+	  SDC_FILE=$(FRC_FUNC_SDC) FRC_CORNER=$$corner FRC_INPUT=$(FLOW_FINAL)/$(DESIGN_NAME).odb FRC_FINAL=$(FLOW_FINAL) FRC_HANDOFF=$(FLOW_HANDOFF) \
 	    $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/views.tcl > $(FLOW_BUILD)/logs/views_$$corner.log 2>&1 || \
 	    { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	  grep -h "^== " $(FLOW_BUILD)/logs/views_$$corner.log; \
 	done
-	@cp $(FLOW_FINAL)/$(DESIGN_NAME).v $(FLOW_FINAL)/$(DESIGN_NAME).sdc $(FLOW_HANDOFF)/
+	@cp $(FLOW_FINAL)/$(DESIGN_NAME).v $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl $(FLOW_HANDOFF)/
 	@cp $(foreach corner,$(CORNERS),$(FLOW_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(FLOW_HANDOFF)/
 	@echo "wrote $(FLOW_HANDOFF)"
 

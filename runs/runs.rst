@@ -299,3 +299,23 @@ engine's macro address), hold -0.30064 ns at the slow corner, port skew
 load 97.79 fF, and one antenna net. Crossings, equivalence, LVS, IR drop,
 gate-level simulation, routing and placement passed; structure failed
 because the run started before the reserved port bits were listed.
+
+Back-end trials in a separate build folder
+------------------------------------------
+
+The back-end stages were developed on copies of the placed database. Two
+detailed routes stalled at 15 and 31 shorts, one or two clock nets against
+the Metal5 straps over ``u_checked_vector_1``: global route had sent them up
+the gcell column over the macro, whose Metal4 gaps it counts as room. The
+global-route stage now keeps vertical Metal4 off every SRAM. From the F4
+clock tree, that stage and detailed routing gave 0 violations and 0 antenna
+violations after two rounds (48 minutes), but the finish stage's extracted
+report read -1.275 ns setup and -0.173 ns hold at the slow corner, with
+1.784 ns of clock skew and clock-pin slews up to 456 ps. The skew grows
+from 0.77 ns on the placement estimate to 1.19 ns at global route and
+1.78 ns extracted, which makes the routed clock tree the first item of
+the next work.
+
+The hand-off Liberty models are now written from the functional
+constraints, and the hand-off folder gets both mode files instead of the
+flow's own constraints.
