@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 ORFS_RESULTS = $(abspath $(FLOW_BUILD))/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 FLOW_SYNTH = $(FLOW_BUILD)/results/$(DESIGN_NICKNAME)/base/1_2_yosys.v
 STAMP = python3 flow/stamp.py
-FLOW_INPUTS = flow/open.tcl $(SDC_FILE) constraints/frc_interp_common.tcl
+FLOW_INPUTS = flow/open.tcl flow/constraints.tcl $(SDC_FILE) constraints/frc_interp_common.tcl
 
 .PHONY: flow flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-stitch flow-repair flow-detail
 .PHONY: flow-check flow-picture flow-outline flow-test ci-flow flow-clean power-sources
@@ -167,7 +167,7 @@ handoff: $(FLOW_HANDOFF)/$(DESIGN_NAME).lef
 $(eval $(call flow_stage,9_cts,$(FLOW_BUILD)/8_detail_place.odb,flow/cts.tcl,flow/report_clock.tcl flow/report_slack.tcl))
 $(eval $(call flow_stage,10_global_route,$(FLOW_BUILD)/9_cts.odb,flow/global_route.tcl,flow/report_slack.tcl))
 $(eval $(call flow_stage,11_detail_route,$(FLOW_BUILD)/10_global_route.odb,flow/detail_route.tcl,))
-$(eval $(call flow_stage,12_routed_repair,$(FLOW_BUILD)/11_detail_route.odb,flow/routed_repair.tcl,flow/routed_extract.tcl flow/routed_fix.tcl flow/extract.tcl))
+$(eval $(call flow_stage,12_routed_repair,$(FLOW_BUILD)/11_detail_route.odb,flow/routed_repair.tcl,flow/routed_extract.tcl flow/routed_fix.tcl flow/port_leaves.tcl flow/extract.tcl))
 $(eval $(call flow_stage,13_finish,$(FLOW_BUILD)/12_routed_repair.odb,flow/finish.tcl,flow/extract.tcl flow/report_clock.tcl flow/report_slack.tcl))
 
 # Final database, beside the DEF, netlists and SPEF that the last stage writes
@@ -204,11 +204,25 @@ $(FLOW_HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/stamps/handoff
 	@echo "wrote $(FLOW_HANDOFF)"
 
 # Rebuild from the sources to GDS, then run every sign-off check and the
-# project's own checks, and name those that failed
-signoff: $(FLOW_GDS) handoff
+# project's own checks on both revisions, and name those that failed
+# The late change starts from the base's final database, so it waits for the
+# base's GDS and then runs beside the base's sign-off (make -j2 signoff).
+SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: $(FLOW_GDS) handoff
 	@status=0; \
-	signoff run signoff/frc_interp.toml -D flow=$(FLOW_BUILD) --out build/signoff/frc_interp || { status=1; echo "FAILED: signoff run"; }; \
+	signoff run signoff/frc_interp.toml $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) --out build/signoff/frc_interp || { status=1; echo "FAILED: signoff run"; }; \
 	$(MAKE) --no-print-directory check-own SCAN_DB=$(FLOW_FINAL)/$(DESIGN_NAME).odb SCAN_NETLIST=$(FLOW_BUILD)/own/final.v || { status=1; echo "FAILED: own checks"; }; \
+	exit $$status
+
+signoff-eco: $(FLOW_GDS)
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff || { status=1; echo "FAILED: late change sign-off"; }; \
+	$(MAKE) --no-print-directory eco-check || { status=1; echo "FAILED: late change own checks"; }; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -1,10 +1,12 @@
 # frc_interp late change: extraction of a repair round
 
 set ::clock_tree_built 1
+set ::frc_sdc_later 1
 source flow/open.tcl
 source eco/eco_common.tcl
 set spef_folder $::env(FRC_SPEF_FOLDER)
 source flow/extract.tcl
+source flow/constraints.tcl
 
 # Find the changed cells
 lassign [read_base_dump $::env(FRC_BASE_DUMP)] base_cells base_pins -

@@ -1,6 +1,7 @@
 # frc_interp late change: timing repair of a routed round
 
 set ::clock_tree_built 1
+set ::frc_sdc_later 1
 source flow/open.tcl
 source eco/eco_common.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -28,6 +29,7 @@ foreach instance [$block getInsts] {
 foreach {corner scale} $::env(FRC_RC_SCALE) {
     read_spef -corner $corner $::env(FRC_SPEF_FOLDER)/$::env(DESIGN_NAME)_$corner.spef
 }
+source flow/constraints.tcl
 
 # Take out the fill, which is placed again after the repair
 remove_fillers

@@ -157,7 +157,7 @@ eco-check: eco-frozen eco-frozen-test eco-scan
 
 # Sign-off of the late change
 eco-signoff: eco
-	signoff run signoff/frc_interp_eco.toml -D eco=$(ECO_BUILD) -D flow=$(FLOW_BUILD) --out build/signoff/frc_interp_eco
+	signoff run signoff/frc_interp_eco.toml $(SIGNOFF_FLAGS) -D eco=$(ECO_BUILD) -D flow=$(FLOW_BUILD) --out build/signoff/frc_interp_eco
 
 eco-clean:
 	rm -rf $(ECO_BUILD)

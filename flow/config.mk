@@ -164,6 +164,19 @@ export FRC_ANTENNA_ROUTE_ROUNDS = 3
 # stop once one gains less than 10 ps on the worst setup and hold misses.
 export FRC_ROUTED_ROUNDS = 3
 export FRC_ROUTED_GAIN = 0.01
+# Port registers more than this far from the clock mean at the slow corner
+# are moved to a leaf of the ungated tree in reach whose arrival is nearer
+# the mean, when that gains enough. The sign-off limit is 0.5 ns.
+export FRC_PORT_LEAF_PORTS = fill_* tvec_* fvec_* ref_* pix_* scan_in* scan_out*
+export FRC_PORT_LEAF_PATTERN = clkbuf_leaf_*_clk_core_regs
+export FRC_PORT_LEAF_LIMIT = 0.45
+export FRC_PORT_LEAF_OFFSET = 0.35
+export FRC_PORT_LEAF_REACH = 150
+export FRC_PORT_LEAF_GAIN = 0.1
+# Register clock pins slower than this at the slow corner get a buffer of
+# their own. The sign-off limit is 150 ps at the typical corner, which the
+# slow corner reads about 1.25 times slower.
+export FRC_CLOCK_PIN_SLEW = 0.17
 
 # Final views
 # The rules hold one nominal model, and each corner's SPEF scales its

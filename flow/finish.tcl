@@ -1,6 +1,7 @@
 # frc_interp final database and views
 
 set ::clock_tree_built 1
+set ::frc_sdc_later 1
 source flow/open.tcl
 set final [file join [file dirname $::env(FRC_OUTPUT)] final]
 file mkdir $final $::env(FRC_REPORTS)
@@ -13,7 +14,6 @@ global_connect
 write_db $::env(FRC_OUTPUT)
 write_verilog -remove_cells $::env(FILL_CELLS) $final/$::env(DESIGN_NAME).v
 write_verilog -include_pwr_gnd $final/$::env(DESIGN_NAME)_physical.v
-write_sdc $final/$::env(DESIGN_NAME).sdc
 
 # Write the DEF without the notch's routing obstructions
 # The stream reader would draw them as obstruction shapes in the GDS.
@@ -25,6 +25,8 @@ write_def $final/$::env(DESIGN_NAME).def
 # Extract
 set spef_folder $final
 source flow/extract.tcl
+source flow/constraints.tcl
+write_sdc $final/$::env(DESIGN_NAME).sdc
 
 # Report
 source flow/report_clock.tcl

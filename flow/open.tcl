@@ -20,13 +20,6 @@ if {[file extension $::env(FRC_INPUT)] eq ".odb"} {
     link_design $::env(DESIGN_NAME)
 }
 
-# Read constraints
-# Stop on a constraint that names nothing, since OpenSTA only warns.
-tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
-if {[regexp -line {^.*(STA-\d+).* not found.*$} $sdc_messages unmatched]} {
-    error "$::env(SDC_FILE): $unmatched"
-}
-
 # Scale the platform's wire values to each corner
 # The extraction rules hold one nominal model, and the slow and fast corners
 # take its capacitance times 1.12 and 0.88, so the estimates before
@@ -48,3 +41,16 @@ foreach {corner scale} $::env(FRC_RC_SCALE) {
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# Read constraints
+# On a built tree the port delays count from the register nearest the mean
+# clock arrival, which is chosen when the SDC is read. The parasitics are
+# therefore in place first: a session that reads SPEF sets ::frc_sdc_later
+# and sources flow/constraints.tcl after it, and the others read the SDC on
+# the placement estimate.
+if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [$block getInsts]]} {
+    estimate_parasitics -placement
+}
+if {![info exists ::frc_sdc_later] || !$::frc_sdc_later} {
+    source flow/constraints.tcl
+}

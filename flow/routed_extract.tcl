@@ -1,9 +1,11 @@
 # frc_interp extraction of a routed round
 
 set ::clock_tree_built 1
+set ::frc_sdc_later 1
 source flow/open.tcl
 set spef_folder $::env(FRC_SPEF_FOLDER)
 source flow/extract.tcl
+source flow/constraints.tcl
 
 # Print the figures the rounds compare
 foreach scene {slow fast} {
@@ -13,4 +15,6 @@ foreach scene {slow fast} {
 }
 set setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max -scene fast])}]
 set hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
-puts [format "round_slack %.4f %.4f" $setup $hold]
+set ::frc_port_leaves_count 1
+source flow/port_leaves.tcl
+puts [format "round_slack %.4f %.4f %d" $setup $hold [expr {$far_registers + [llength $slow_pins]}]]

@@ -1,6 +1,7 @@
 # frc_interp timing repair of a routed round
 
 set ::clock_tree_built 1
+set ::frc_sdc_later 1
 source flow/open.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(FRC_LAYER_ADJUSTMENTS) {
@@ -12,6 +13,10 @@ file mkdir $::env(FRC_REPORTS)
 foreach {corner scale} $::env(FRC_RC_SCALE) {
     read_spef -corner $corner $::env(FRC_SPEF_FOLDER)/$::env(DESIGN_NAME)_$corner.spef
 }
+source flow/constraints.tcl
+
+# Bring the port registers near the mean clock arrival
+source flow/port_leaves.tcl
 
 # Note each cell's master and place
 set before [dict create]
@@ -48,7 +53,7 @@ foreach instance $locked {
 
 # Take the wires off every net of a new, moved or resized cell
 set changed 0
-set nets [dict create]
+set nets $moved_nets
 foreach instance [$block getInsts] {
     set name [$instance getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$instance getMaster] getName] {*}[$instance getLocation]]} {

@@ -43,12 +43,15 @@ for {set round 0} {$round <= $::env(FRC_ROUTED_ROUNDS)} {incr round} {
     file mkdir $folder
     set text [session flow/routed_extract.tcl $folder/extract.log \
         [list FRC_INPUT $current FRC_SPEF_FOLDER $folder FRC_REPORTS $folder]]
-    if {![regexp {round_slack (\S+) (\S+)} $text -> setup hold]} {
+    if {![regexp {round_slack (\S+) (\S+) (\d+)} $text -> setup hold far]} {
         error "no slack figures in $folder/extract.log"
     }
-    set score [expr {min($setup, 0.0) + min($hold, 0.0)}]
-    lappend history [list $round $setup $hold]
-    puts [format "== round %d: setup %.3f ns, hold %.3f ns on extracted parasitics" $round $setup $hold]
+    # Each port register far from the clock mean, and each slow clock pin,
+    # counts as 0.1 ns of miss
+    set score [expr {min($setup, 0.0) + min($hold, 0.0) - 0.1 * $far}]
+    lappend history [list $round $setup $hold $far]
+    puts [format "== round %d: setup %.3f ns, hold %.3f ns, %d port registers or clock pins over their limits, on extracted parasitics" \
+        $round $setup $hold $far]
     if {$best_score eq {} || $score > $best_score} {
         if {$best_score ne {} && $score - $best_score < $::env(FRC_ROUTED_GAIN)} {
             set best $current
@@ -62,7 +65,7 @@ for {set round 0} {$round <= $::env(FRC_ROUTED_ROUNDS)} {incr round} {
         puts "== round $round made timing worse, keeping the round before"
         break
     }
-    if {$setup >= 0 && $hold >= 0} {
+    if {$setup >= 0 && $hold >= 0 && $far == 0} {
         break
     }
     if {$round == $::env(FRC_ROUTED_ROUNDS)} {
@@ -82,5 +85,5 @@ foreach entry $history {
     puts $handle [join $entry " "]
 }
 close $handle
-puts "== routed repair kept [file tail [file dirname $best]] ([format %.3f $best_score] ns of worst setup and hold misses)"
+puts "== routed repair kept [file tail [file dirname $best]] (score [format %.3f $best_score] ns of worst setup and hold misses)"
 file copy -force $best $::env(FRC_OUTPUT)

@@ -11,13 +11,13 @@ foreach file [dict get $libraries $corner] {
 }
 read_db $::env(FRC_INPUT)
 
-# Read the constraints without port drivers
+# Read the parasitics, then the constraints without port drivers
 # write_timing_model counts the clock port's driving cell into every arc,
 # so the drivers are left to the block that uses the view.
 proc set_driving_cell {args} {}
+read_spef -corner $corner [file join $::env(FRC_FINAL) $::env(DESIGN_NAME)_$corner.spef]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef -corner $corner [file join $::env(FRC_FINAL) $::env(DESIGN_NAME)_$corner.spef]
 
 # Write the timing model
 # The model would include the clocks' source latency, which the top sets itself.
