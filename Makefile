@@ -188,7 +188,7 @@ $(FLOW_GDS): $(FLOW_BUILD)/stamps/gds
 
 # Hand-off views, one session a corner
 $(FLOW_BUILD)/stamps/handoff: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl $(FLOW_INPUTS) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC)
+	@$(STAMP) $@ $< flow/views.tcl scripts/pin_order.tcl $(FLOW_INPUTS) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC)
 
 $(FLOW_HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/stamps/handoff
 	@echo "== hand-off views"
@@ -201,6 +201,11 @@ $(FLOW_HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/stamps/handoff
 	done
 	@cp $(FLOW_FINAL)/$(DESIGN_NAME).v $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl $(FLOW_HANDOFF)/
 	@cp $(foreach corner,$(CORNERS),$(FLOW_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(FLOW_HANDOFF)/
+	@cp $(FLOW_BUILD)/reports/6_stitch/chains.txt $(FLOW_HANDOFF)/
+	@FRC_INPUT=$(FLOW_FINAL)/$(DESIGN_NAME).odb FRC_OUTPUT=$(FLOW_HANDOFF)/$(DESIGN_NAME).pins \
+	  $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init scripts/pin_order.tcl > $(FLOW_BUILD)/logs/pin_order.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/logs/pin_order.log; exit 1; }
+	@grep -h "^== " $(FLOW_BUILD)/logs/pin_order.log
 	@echo "wrote $(FLOW_HANDOFF)"
 
 # Rebuild from the sources to GDS, then run every sign-off check and the
@@ -224,6 +229,18 @@ signoff-eco: $(FLOW_GDS)
 	$(MAKE) --no-print-directory eco-signoff || { status=1; echo "FAILED: late change sign-off"; }; \
 	$(MAKE) --no-print-directory eco-check || { status=1; echo "FAILED: late change own checks"; }; \
 	exit $$status
+
+# Timing summary of a finished sign-off run, for the hand-off
+# Name the run (SUMMARY_RUN) when the sign-off ran on another commit.
+SUMMARY_SIGNOFF ?= build/signoff/frc_interp
+SUMMARY_REVISION ?= base
+SUMMARY_RUN ?= $(notdir $(SUMMARY_SIGNOFF)), commit $(shell git rev-parse --short HEAD)
+SUMMARY_OUT ?= $(SUMMARY_SIGNOFF)/timing_summary.rst
+
+.PHONY: timing-summary
+timing-summary:
+	python3 scripts/timing_summary.py $(SUMMARY_SIGNOFF) --out $(SUMMARY_OUT) \
+	  --revision "$(SUMMARY_REVISION)" --run "$(SUMMARY_RUN)"
 
 # ----------------------------------------------------------------------------
 # Own checks

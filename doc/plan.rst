@@ -750,3 +750,28 @@ SRAM clock lead on the register mean      0.5 ns      none (macro input hold)
 A slew under 150 ps at the slow corner keeps the typical corner, where the
 limit is checked, about a quarter under it. The port target leaves 0.15 ns
 for the growth from the placement estimate to extraction.
+
+Corrections on the routed tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placement estimate does not show every late branch. On R4 it put every
+port register within 0.22 ns of the mean, and extraction found the first
+register of scan chain 4 (``u_motion_engine.address_macro0[1]``) 0.70 ns
+late on a tree branch whose wire ran round the west stack. The first and
+last register of each chain count as port registers, since ``scan_in`` and
+``scan_out`` are timed ports in the functional mode too.
+
+The repair rounds on the routed database therefore correct two things on
+extracted parasitics, after timing repair in each round:
+
+* A port register more than 0.35 ns from the mean at the slow corner, on a
+  leaf of the ungated tree, moves to the leaf within 150 um whose arrival
+  is nearest the mean, if that gains at least 0.1 ns and the leaf has
+  fewer than eight loads. Registers behind a clock gate stay on their gate.
+* A register clock pin slower than 170 ps at the slow corner gets an
+  sg13g2_buf_4 of its own beside it, as the clock stage gives registers
+  beyond its span.
+
+The next round times both changes, and a round counts each port register
+over 0.45 ns and each slow clock pin as 0.1 ns of miss, so the rounds go on
+while any remain.

@@ -126,7 +126,7 @@ $(ECO_FINAL)/$(DESIGN_NAME).gds: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/gds.py
 	@grep -h "^== " $(ECO_BUILD)/logs/gds.log
 
 # Hand-off views, one session a corner
-$(ECO_HANDOFF)/$(DESIGN_NAME).lef: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/views.tcl
+$(ECO_HANDOFF)/$(DESIGN_NAME).lef: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/views.tcl scripts/pin_order.tcl
 	@echo "== eco hand-off views"
 	@mkdir -p $(ECO_HANDOFF)
 	@for corner in $(CORNERS); do \
@@ -138,6 +138,10 @@ $(ECO_HANDOFF)/$(DESIGN_NAME).lef: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/views.tc
 	@cp $(ECO_FINAL)/$(DESIGN_NAME).v $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl $(ECO_HANDOFF)/
 	@cp $(foreach corner,$(CORNERS),$(ECO_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(ECO_HANDOFF)/
 	@cp $(ECO_CHAINS) $(ECO_HANDOFF)/
+	@FRC_INPUT=$(ECO_FINAL)/$(DESIGN_NAME).odb FRC_OUTPUT=$(ECO_HANDOFF)/$(DESIGN_NAME).pins \
+	  $(ECO_OPENROAD) scripts/pin_order.tcl > $(ECO_BUILD)/logs/pin_order.log 2>&1 || \
+	  { tail -20 $(ECO_BUILD)/logs/pin_order.log; exit 1; }
+	@grep -h "^== " $(ECO_BUILD)/logs/pin_order.log
 	@echo "wrote $(ECO_HANDOFF)"
 
 # Macros and supply shapes against the base

@@ -47,10 +47,11 @@ set tech [ord::get_db_tech]
 # clock arrival, which is chosen when the SDC is read. The parasitics are
 # therefore in place first: a session that reads SPEF sets ::frc_sdc_later
 # and sources flow/constraints.tcl after it, and the others read the SDC on
-# the placement estimate.
-if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [$block getInsts]]} {
-    estimate_parasitics -placement
-}
+# the placement estimate. The estimator refuses to repair on SPEF read after
+# an estimate (EST-0104), so the first kind makes none.
 if {![info exists ::frc_sdc_later] || !$::frc_sdc_later} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [$block getInsts]]} {
+        estimate_parasitics -placement
+    }
     source flow/constraints.tcl
 }

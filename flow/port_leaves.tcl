@@ -143,9 +143,21 @@ if {![info exists ::frc_port_leaves_count] || !$::frc_port_leaves_count} {
         lassign $entry instance pin slew
         lassign [$instance getLocation] x y
         incr buffered
-        set name clock_slew_$buffered
-        insert_buffer -buffer_cell $::env(FRC_CLOCK_LEAF_BUFFER) -load_pins $pin \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name
+        set index $buffered
+        while {[$block findInst clock_slew_$index] ne "NULL" || [$block findNet clock_slew_$index] ne "NULL"} {
+            incr index
+        }
+        set name clock_slew_$index
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FRC_CLOCK_LEAF_BUFFER)] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        set clock_pin [$instance findITerm CLK]
+        [$buffer findITerm A] connect [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        [$buffer findITerm X] connect $net
         puts [format "Clock pin of %s at %.0f ps, buffered" [$instance getName] [expr {$slew * 1000}]]
     }
 }

@@ -15,9 +15,6 @@ foreach {corner scale} $::env(FRC_RC_SCALE) {
 }
 source flow/constraints.tcl
 
-# Bring the port registers near the mean clock arrival
-source flow/port_leaves.tcl
-
 # Note each cell's master and place
 set before [dict create]
 foreach instance [$block getInsts] {
@@ -36,6 +33,13 @@ global_route -start_incremental
 repair_design -max_wire_length $::env(FRC_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(FRC_ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Bring the port registers near the mean clock arrival
+# This comes after timing repair, since the estimator refuses to repair a
+# netlist edited on extracted parasitics (EST-0104). The next round times the
+# moved registers and the clock pin buffers, which count as new cells and are
+# legalized and routed with the rest.
+source flow/port_leaves.tcl
 set locked {}
 foreach instance [$block getInsts] {
     if {[dict exists $before [$instance getName]] && [$instance getPlacementStatus] eq "PLACED"} {
