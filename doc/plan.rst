@@ -765,7 +765,7 @@ The repair rounds on the routed database therefore correct two things on
 extracted parasitics, after timing repair in each round:
 
 * A port register more than 0.35 ns from the mean at the slow corner, on a
-  leaf of the ungated tree, moves to the leaf within 150 um whose arrival
+  net of the ungated tree, moves to the leaf within 150 um whose arrival
   is nearest the mean, if that gains at least 0.1 ns and the leaf has
   fewer than eight loads. Registers behind a clock gate stay on their gate.
 * A register clock pin slower than 170 ps at the slow corner gets an

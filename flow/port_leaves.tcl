@@ -8,6 +8,9 @@
 # stay on their gate.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_pattern $::env(FRC_PORT_LEAF_PATTERN)
+# A few registers hang on the upper nets of the same tree, whose buffers
+# carry the same name but for the level.
+set tree_pattern [string map {clkbuf_leaf_ clkbuf_} $leaf_pattern]
 set reach [expr {$::env(FRC_PORT_LEAF_REACH) * $dbu}]
 set arrival [dict create]
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
@@ -80,7 +83,7 @@ foreach name $port_registers {
         if {![$iterm isOutputSignal]} continue
         $iterm getInst
     }] 0]
-    if {$driver eq {} || ![string match $leaf_pattern [$driver getName]]} {
+    if {$driver eq {} || ![string match $tree_pattern [$driver getName]]} {
         puts [format "Port register %s is %.3f ns from the mean behind %s, left in place" $name \
             [expr {$time - $clock_mean}] [expr {$driver eq {} ? "no driver" : [$driver getName]}]]
         continue

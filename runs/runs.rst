@@ -538,3 +538,51 @@ third round met both: setup +0.067 ns slow, hold +0.092 ns slow and
 violations, and the finish stage wrote the final database. On F4 the same
 extraction read exactly what sign-off read. No whole sign-off has run on
 R4.
+
+R4 partial sign-off: the flow's port timing and the routed tree
+---------------------------------------------------------------
+
+A partial sign-off of R4 (``--only slack,clocks,electrical`` at commit
+6c7777f) met setup at every corner and mode, output hold and every
+electrical limit, and left three misses that the flow's own extraction had
+not shown:
+
+===================================  =====================================  ==============================
+sign-off item                        figure                                 flow's own report on R4
+===================================  =====================================  ==============================
+hold, func, fast                     -0.105 ns, 20 endpoints, all from      +0.028 ns
+                                     ``scan_in[0]``
+port skew, func, slow                0.700 ns at                            0.700 ns (final clock report)
+                                     ``u_motion_engine.address_macro0[1]``
+clock pin slew, typical              160.95 ps at                           not measured at typical
+                                     ``u_window_fill.g_window[1]``
+                                     ``.evens[2][22]``
+===================================  =====================================  ==============================
+
+Hold. The port delays count from a reference register nearest the mean
+clock arrival, and that register is chosen when the SDC is read. The flow
+read the SDC before the SPEF, so it chose the register on unannotated
+wires (no parasitics at all), and at the fast corner its reference arrived
+about 0.13 ns later than sign-off's ``u_disparity_engine.level3_candidate[0]``.
+Read again after the SPEF, the flow's extraction of the same database gives
+hold -0.114 ns fast and -0.043 ns slow (sign-off -0.105 and -0.047). Every
+session that reads SPEF now reads the SDC after it, the other sessions on a
+built tree read it on the placement estimate, and hold repair on the routed
+database sees the ``scan_in`` paths.
+
+Port skew. ``scan_in[4]`` reaches the first register of chain 4 through
+its scan input, so sign-off counts that register as a port register in the
+functional mode. It sits on a leaf behind two tree buffers that drive
+0.29 and 0.32 pF of wire round the west stack (0.57 and 0.46 ns at the slow
+corner), which the placement estimate read as 0.22 ns from the mean. The
+routed-repair rounds now move such a register to a nearby leaf whose
+arrival is nearer the mean (doc/plan.rst, Clocking). On R4's extraction the
+step finds 4 port registers over 0.45 ns and moves 9 of those over 0.35 ns,
+the chain 4 register to a leaf about 0.16 ns from the mean.
+
+Clock slew. The slow pin is the far end of a gated leaf net that spans
+about 500 um to three buffered outliers and one register 193 um from its
+driver, just inside the clock stage's 200 um span. The routed-repair rounds
+now give a register clock pin over 170 ps at the slow corner (about 136 ps
+at typical) a buffer of its own. R4's extraction has one such pin, this
+one, at 201 ps.
