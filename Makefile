@@ -154,7 +154,7 @@ FLOW_FINAL = $(FLOW_BUILD)/final
 FLOW_HANDOFF = $(FLOW_BUILD)/handoff
 FLOW_GDS = $(FLOW_FINAL)/$(DESIGN_NAME).gds
 
-.PHONY: flow-cts flow-global-route flow-route flow-routed-repair flow-final gds handoff signoff
+.PHONY: flow-cts flow-global-route flow-route flow-routed-repair flow-final gds handoff signoff flow-routed-picture
 
 flow-cts: $(FLOW_BUILD)/9_cts.odb
 flow-global-route: $(FLOW_BUILD)/10_global_route.odb
@@ -185,6 +185,15 @@ $(FLOW_GDS): $(FLOW_BUILD)/stamps/gds
 	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
 	@mv $(@:.gds=.partial.gds) $@
 	@grep -h "^== " $(FLOW_BUILD)/logs/gds.log
+
+# Routed picture from the GDS
+flow-routed-picture: $(FLOW_BUILD)/frc_interp_routed.png
+
+$(FLOW_BUILD)/frc_interp_routed.png: $(FLOW_GDS) flow/picture_routed.py
+	@echo "== routed picture"
+	@$(KLAYOUT) -zz -r flow/picture_routed.py -rd gds=$< -rd png=$@ > $(FLOW_BUILD)/logs/picture_routed.log 2>&1 || \
+	  { tail -20 $(FLOW_BUILD)/logs/picture_routed.log; exit 1; }
+	@grep "^picture: " $(FLOW_BUILD)/logs/picture_routed.log
 
 # Hand-off views, one session a corner
 $(FLOW_BUILD)/stamps/handoff: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
@@ -218,7 +227,7 @@ SIGNOFF_FLAGS ?= --record
 
 signoff: signoff-base signoff-eco
 
-signoff-base: $(FLOW_GDS) handoff
+signoff-base: $(FLOW_GDS) handoff flow-routed-picture
 	@status=0; \
 	signoff run signoff/frc_interp.toml $(SIGNOFF_FLAGS) -D flow=$(FLOW_BUILD) --out build/signoff/frc_interp || { status=1; echo "FAILED: signoff run"; }; \
 	$(MAKE) --no-print-directory check-own SCAN_DB=$(FLOW_FINAL)/$(DESIGN_NAME).odb SCAN_NETLIST=$(FLOW_BUILD)/own/final.v || { status=1; echo "FAILED: own checks"; }; \
