@@ -440,10 +440,11 @@ In the RTL the neighbour is chosen at check stage 3 from the two nearness
 registers, and the label is formed at stage 4 from the output register and the
 word read ahead. The base reloads the output register (``checked_word``) on
 every edge, so it no longer holds block ``b - 1``'s vector by the time block
-``b`` needs it. The late change loads it through a clock gate on the last
-compute edge of each block only. A second clock gate leaves the vector bits
-unloaded when a failing block takes its left neighbour, because that vector
-is already in the register, and so saves a 24-bit multiplexer.
+``b`` needs it. The late change loads it on the last compute edge of each
+block only, through a data enable, so that its registers keep their clock
+leaves (the clock tree is frozen for the change). The vector bits are not
+loaded when a failing block takes its left neighbour, because that vector is
+already in the register.
 
 The cost was measured with ``make flow-synth`` on the base RTL and on the
 patched copy, counting the cells of ``u_cross_check`` in the netlist:
@@ -452,10 +453,10 @@ patched copy, counting the cells of ``u_cross_check`` in the netlist:
 cells                  base    late change
 =====================  ======  ===========
 flip-flops             398     410
-clock gates            4       6
-buffers                59      76
-other logic            1,107   1,291
-total                  1,568   1,783
+clock gates            4       4
+buffers                59      81
+other logic            1,107   1,363
+total                  1,568   1,858
 =====================  ======  ===========
 
 Three of the 12 added flip-flops are new (the neighbour choice and the label).

@@ -12,19 +12,18 @@
      reg  [1:0]  stage_count;
      reg  [31:0] stage_data0;
      reg  [31:0] stage_data1;
-@@ -114,6 +117,11 @@
+@@ -114,6 +117,10 @@
      wire        front;
      wire        behind;
      wire [1:0]  depth_order;
 +    wire        left_farther;
 +    wire        checked_load;
-+    wire        checked_clock;
-+    wire        vector_clock;
++    wire        vector_load;
 +    wire [31:0] checked_word;
  
      // Row fields
      assign eye = row_in_frame[0];
-@@ -217,15 +225,26 @@
+@@ -217,15 +224,26 @@
              out_near <= eye ? {own_word[19], own_word[19:12]} : -{own_word[19], own_word[19:12]};
          end else begin
              out_disparity <= own_word[35:24];
@@ -52,7 +51,7 @@
      end
  
      // Depth order against the real neighbours
-@@ -236,19 +255,49 @@
+@@ -236,19 +254,41 @@
      assign behind = (~has_left | ($signed(left_difference) < -$signed({4'd0, depth_limit}))) & (~has_right | ($signed(right_difference) < -$signed({4'd0, depth_limit})));
      assign depth_order = front ? 2'd1 : (behind ? 2'd2 : 2'd0);
  
@@ -62,7 +61,23 @@
 +    assign left_farther = ~has_right | (has_left & ($signed(left_near) <= $signed(right_near)));
 +
      // Check, stage 5
--    always @(posedge clk) begin
++    // Load only on the last compute edge, so that the register keeps block
++    // b - 1's word while block b reads it as the left neighbour. The hold is
++    // a data enable, which leaves these registers on their clock leaves.
++    assign checked_load = (state == STATE_COMPUTE) & (compute_count == 3'd3);
++    assign vector_load = checked_load & (consistent | ~from_left);
++
++    // Skip the vector when a failing block takes the left neighbour, because
++    // that vector is already in the register.
++    always @(posedge clk) begin
++        if (vector_load) begin
++            checked_vector[7:0] <= consistent ? own_word[7:0] : next_word[7:0];
++            checked_vector[11:8] <= consistent ? own_word[11:8] : next_word[11:8];
++            checked_vector[23:12] <= consistent ? out_disparity : next_word[23:12];
++        end
++    end
++
+     always @(posedge clk) begin
 -        checked_word[7:0] <= own_word[7:0];
 -        checked_word[11:8] <= own_word[11:8];
 -        checked_word[23:12] <= out_disparity;
@@ -72,39 +87,14 @@
 -        checked_word[28:27] <= 2'd0;
 -        checked_word[30:29] <= depth_order;
 -        checked_word[31] <= 1'b0;
-+    // Load only on the last compute edge, so that the register keeps block
-+    // b - 1's word while block b reads it as the left neighbour.
-+    assign checked_load = (state == STATE_COMPUTE) & (compute_count == 3'd3);
-+
-+    clock_gate u_checked_gate (
-+        .clk(clk),
-+        .enable(checked_load),
-+        .test_enable(scan_en),
-+        .gated_clock(checked_clock)
-+    );
-+
-+    // Skip the vector when a failing block takes the left neighbour, because
-+    // that vector is already in the register.
-+    clock_gate u_vector_gate (
-+        .clk(clk),
-+        .enable(checked_load & (consistent | ~from_left)),
-+        .test_enable(scan_en),
-+        .gated_clock(vector_clock)
-+    );
-+
-+    always @(posedge vector_clock) begin
-+        checked_vector[7:0] <= consistent ? own_word[7:0] : next_word[7:0];
-+        checked_vector[11:8] <= consistent ? own_word[11:8] : next_word[11:8];
-+        checked_vector[23:12] <= consistent ? out_disparity : next_word[23:12];
-+    end
-+
-+    always @(posedge checked_clock) begin
-+        checked_flags[24] <= (row_in_frame == 7'd0) & (block == 7'd0);
-+        checked_flags[25] <= ~consistent;
-+        checked_flags[26] <= disagreement;
-+        checked_flags[28:27] <= consistent ? 2'd0 : occlusion;
-+        checked_flags[30:29] <= depth_order;
-+        checked_flags[31] <= 1'b0;
++        if (checked_load) begin
++            checked_flags[24] <= (row_in_frame == 7'd0) & (block == 7'd0);
++            checked_flags[25] <= ~consistent;
++            checked_flags[26] <= disagreement;
++            checked_flags[28:27] <= consistent ? 2'd0 : occlusion;
++            checked_flags[30:29] <= depth_order;
++            checked_flags[31] <= 1'b0;
++        end
      end
  
 +    assign checked_word = {checked_flags, checked_vector};

@@ -491,15 +491,21 @@ class Plan:
         self.dead_pins = dead_pins
 
     # Base nets that can serve as cone leaves, by value
+    # A net of a removed cell stays available, and the cell and its cone
+    # come back if the change uses it, so that only new logic is added.
     def matches(self):
         base = self.base
         self.by_value = defaultdict(list)
+        self.by_value_removed = defaultdict(list)
+        self.revived = set()
         self.room = {}
         for net, value in self.base_values.items():
             if net in self.clock:
                 continue
             driver = base.driver(net)
             if driver is not None and driver[0] in self.removed:
+                if base.kind(driver[0]) == "logic" and value not in (0, ONES):
+                    self.by_value_removed[value].append(net)
                 continue
             if driver is None and base.input_port(net) is None:
                 continue
@@ -559,6 +565,12 @@ class Plan:
         if value in self.by_value and not constant:
             self.matched[net] = self.by_value[value]
             return
+        if value in self.by_value_removed and not constant:
+            kept = self.by_value_removed.pop(value)[0]
+            self.revive(kept)
+            self.by_value[value].append(kept)
+            self.matched[net] = self.by_value[value]
+            return
         if driver is None:
             raise Failure(f"net {net} of the change has no driver and no equal in the base")
         name, _ = driver
@@ -567,6 +579,33 @@ class Plan:
             self.build(name)
         else:
             raise Failure(f"net {net}, driven by the {kind} {name}, has no equal in the base")
+
+    # Keep a removed base cell and the removed cells that feed it
+    def revive(self, net):
+        base = self.base
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            driver = base.driver(current)
+            if driver is None or driver[0] not in self.removed:
+                continue
+            name = driver[0]
+            self.removed.discard(name)
+            self.revived.add(name)
+            for pin in base.output_pins(name):
+                output = base.instances[name].pins[pin]
+                loads = []
+                for load, load_pin in base.loads.get(output, []):
+                    if base.kind(load) == "physical":
+                        self.removed.discard(load)
+                    elif load not in self.removed and (load, load_pin) not in self.dead_pins:
+                        loads.append(load)
+                self.room[output] = MAX_FANOUT - len(loads) - len(base.port_of_net.get(output, []))
+            for pin in base.input_pins(name):
+                source = base.instances[name].pins[pin]
+                if source in self.room:
+                    self.room[source] -= 1
+                stack.append(source)
 
     def build(self, name):
         if name in self.new_cells:
@@ -1091,6 +1130,7 @@ def main():
     text.append(f"cells removed                {len(removed_cells)}")
     text.append(f"cells added                  {len(added_cells)}")
     text.append(f"base nets reused as leaves   {len(plan.matched)}")
+    text.append(f"base cells kept for the change {len(plan.revived)}")
     text.append("")
     text.append("Changed endpoints")
     text += [f"  {'/'.join(key)}" for key in plan.changed]
@@ -1115,7 +1155,8 @@ def main():
     text += [f"  {plan.new_cells[key]['name']}  {plan.new_cells[key]['master']}  (from {key})" for key in added_cells]
     Path(arguments.report).write_text("\n".join(text) + "\n")
     say(f"== late change: {len(plan.changed)} endpoints changed, {len(added_cells)} cells added, "
-        f"{len(removed_cells)} removed, {len(plan.added_registers)} registers and gates added, "
+        f"{len(removed_cells)} removed, {len(plan.revived)} base cells kept for it, "
+        f"{len(plan.added_registers)} registers and gates added, "
         f"{len(plan.reclocked)} registers moved to another clock")
     return 0
 

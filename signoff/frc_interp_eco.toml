@@ -17,7 +17,8 @@ gds = "$eco/final/frc_interp.gds"
 start = "$flow/final/frc_interp.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-    "u_cross_check.check_cv_data*",
+    "u_cross_check.check_cv_data[27]_reg",
+    "u_cross_check.check_cv_data[28]_reg",
     "u_cross_check.from_left_reg",
     "u_cross_check.fvec_data[27]_reg",
     "u_cross_check.fvec_data[28]_reg",
@@ -28,24 +29,23 @@ except = [
     "u_cross_check.stage_data0[28]_reg",
     "u_cross_check.stage_data1[27]_reg",
     "u_cross_check.stage_data1[28]_reg",
-    "u_cross_check.u_checked_gate.u_cell*",
-    "u_cross_check.u_vector_gate.u_cell*",
 ]
-reason = "the occlusion rule adds twelve registers, each on a leaf of its own clock that has room, and two clock gates for the checked word, copied once for each group of up to eight nearby registers; the 29 checked-word registers of the base move under these copies, and the rest of the tree is unchanged"
+reason = "the occlusion rule adds twelve registers, each on an existing leaf of its own clock that has room: the neighbour choice, the two label bits, one bit of the nearer disparity, and the label bits of the checked word, the stage registers and the finished vector, which the base folds to 0; the checked word holds by a data enable, so no register changes its clock"
 
-# Cells added, moved or resized: at most 1% of the 39,923 instances of run
-# F4's routed base, fill left out, rounded down
+# Cells added, moved or resized: at most 1% of the 41,240 instances of run
+# R4's routed base, fill left out, rounded down; a base from the same
+# floorplan and tree has as many or more
 [[goal]]
 figure = "cells_added"
-max = 399
+max = 412
 
 [[goal]]
 figure = "cells_moved"
-max = 399
+max = 412
 
 [[goal]]
 figure = "cells_resized"
-max = 399
+max = 412
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
