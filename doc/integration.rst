@@ -1,10 +1,45 @@
 Integration notes
 =================
 
-The block is delivered as one flat level with eight SRAM macros inside it.
-You build every view with ``make signoff``, and the hand-off views with
-``make handoff`` into ``build/flow/handoff``: LEF, Liberty for the slow and
-fast corners, the netlist, SPEF for both corners and the SDC.
+The block is delivered as one flat level with eight SRAM macros inside it,
+in two revisions that share the floorplan, pins, grid and clock tree. You
+build both with ``make signoff``. The hand-off views of the base are written
+by ``make handoff`` into ``build/flow/handoff``, and those of the late change
+by ``make eco`` into ``build/eco_flow/handoff``:
+
+==============================  ==============================================
+file                            contents
+==============================  ==============================================
+``frc_interp.gds``              layout (in ``final``, beside the database)
+``frc_interp.lef``              abstract with the notch as an obstruction
+``frc_interp_slow.lib``,        timing models from the functional constraints,
+``frc_interp_fast.lib``         each written in a session of its own corner
+``frc_interp.v``                final netlist without fill
+``frc_interp_slow.spef``,       extracted parasitics of each corner
+``frc_interp_fast.spef``
+``frc_interp_func.sdc``,        constraints of each mode, with
+``frc_interp_shift.sdc``        ``frc_interp_common.tcl``
+``frc_interp.pins``             pin order: edge, order, layer and centre of
+                                every pin, written from the final database by
+                                ``scripts/pin_order.tcl``
+``chains.txt``                  scan chains: clock, length, first and last
+                                register
+==============================  ==============================================
+
+The timing summary of each revision (``make timing-summary``) is written
+from its sign-off run, and the committed copies are in ``runs/``.
+
+Revisions
+---------
+
+The base revision keeps a block that fails the left-right check on its
+prior-frame disparity and marks it low-confidence. The late change labels
+such a block occluded, covering or uncovering and gives it the vector of
+its farther horizontal neighbour (doc/plan.rst, Late change: occlusion
+rule). The two share every port, pin and timing budget, so the chip can
+take either without other changes. Bits 28:27 of a finished vector and of
+a checked-vector word read 0 in the base and carry the label in the late
+change.
 
 Outline and pins
 ----------------

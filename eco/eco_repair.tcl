@@ -104,8 +104,17 @@ repair_design -max_wire_length $::env(FRC_MAX_WIRE_LENGTH) -slew_margin $::env(F
 # cell they can move a pin off a held net, which stops the session.
 repair_timing -setup -setup_margin $::env(FRC_ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
     -skip_buffer_removal -skip_gate_cloning
-set room [expr {$::env(FRC_ECO_MAX_ADDED) - [added_cells $base_cells]}]
-puts "== repair: room for $room more cells within the budget of $::env(FRC_ECO_MAX_ADDED)"
+# Take the budget as 1% of the base's instances without fill, and never
+# more than the sign-off goal
+set base_count 0
+dict for {name entry} $base_cells {
+    if {[lindex $entry 0] ni $::env(FILL_CELLS)} {
+        incr base_count
+    }
+}
+set budget [expr {min($::env(FRC_ECO_MAX_ADDED), $base_count / 100)}]
+set room [expr {$budget - [added_cells $base_cells]}]
+puts "== repair: room for $room more cells within the budget of $budget (1% of $base_count base instances)"
 if {$room > 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
         -max_buffer_percent [expr {100.0 * $room / [llength [$block getInsts]]}]

@@ -16,8 +16,9 @@ ECO_OPENROAD = $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init
 
 # Slew and capacitance margins (percent) for repair on the placement estimate
 export FRC_ECO_LIMIT_MARGIN = 20
-# Cells the repair rounds may bring the change to, the sign-off goal of 1%
-export FRC_ECO_MAX_ADDED = 412
+# Cells the repair rounds may bring the change to, the sign-off goal; the
+# repair also stops at 1% of the base it runs on
+export FRC_ECO_MAX_ADDED = 411
 
 # The base's files are read through content stamps and never named as
 # prerequisites, since the top Makefile has rules that would rebuild them.

@@ -1,5 +1,5 @@
-Late change: occlusion rule on run F4
-=====================================
+Late change: occlusion rule
+===========================
 
 Run E1
 ------
@@ -382,3 +382,36 @@ worst slack where it was.
 
 Not run: the shift simulation (``make eco-scan``) and the sign-off checks
 other than those listed, among them goals, routing, antenna, DRC and LVS.
+
+The checked word by data enable
+-------------------------------
+
+Runs E1 and E2 held the checked word with two new clock gates, which moved
+29 base registers from their leaves to gate copies where the requirements
+freeze the clock tree. The patch now holds the word by a data enable on the
+same edge, and the synthesis script infers no clock gates, so the 29
+registers keep their leaves and only the 12 added registers join existing
+ones. The bench passes its 15 runs on the patched RTL.
+
+The enable costs a multiplexer on each of the 32 bits, and resynthesis
+maps the whole unit again, so the first plan on R4's base added 441 cells
+and removed 209. Most of the removed cells computed values that the new
+cones still need (the consistency, the depth order and the nearness
+differences), so the netlist edit now keeps any base cell whose output
+equals a net of the change on the random patterns, with the cells that feed
+it. On the same base and netlists:
+
+=================================  ================  ===================
+plan on R4's base                  without keeping   keeping base cells
+=================================  ================  ===================
+changed endpoints                  64                64
+registers added                    12                12
+registers moved to another clock   0                 0
+base cells removed                 209               114
+base cells kept for the change     n/a               95
+cells added                        441               359
+=================================  ================  ===================
+
+A kept cell is only as right as the match on random patterns, so the
+sign-off ``equiv`` and ``rtl`` checks of the late change decide it. The cell
+goal is now 1% of R4's 41,240 instances (412), against 399 from F4's.

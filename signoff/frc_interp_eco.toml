@@ -32,20 +32,19 @@ except = [
 ]
 reason = "the occlusion rule adds twelve registers, each on an existing leaf of its own clock that has room: the neighbour choice, the two label bits, one bit of the nearer disparity, and the label bits of the checked word, the stage registers and the finished vector, which the base folds to 0; the checked word holds by a data enable, so no register changes its clock"
 
-# Cells added, moved or resized: at most 1% of the 41,240 instances of run
-# R4's routed base, fill left out, rounded down; a base from the same
-# floorplan and tree has as many or more
+# Cells added, moved or resized: at most 1% of the 41,148 instances of run
+# S1's routed base, fill left out, rounded down
 [[goal]]
 figure = "cells_added"
-max = 412
+max = 411
 
 [[goal]]
 figure = "cells_moved"
-max = 412
+max = 411
 
 [[goal]]
 figure = "cells_resized"
-max = 412
+max = 411
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
