@@ -34,8 +34,8 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 
 # Register bits that synthesis folds
 [[retimed]]
-registers = ["u_candidate_gen.block_reach_high*", "u_motion_engine.level1_entry*", "u_disparity_engine.level1_entry*"]
-reason = "these registers have no reset, and synthesis replaces the bits whose next state is a constant (the low bits of the block's reach, one bit of the first comparator level) by that constant"
+registers = ["u_candidate_gen.block_reach_high*", "u_candidate_gen.block_low*", "u_candidate_gen.block_high*", "u_motion_engine.level1_entry*", "u_disparity_engine.level1_entry*"]
+reason = "these registers have no reset, and synthesis replaces the bits whose next state is a constant (the low bits of the block's reach and of its window bounds, one bit of the first comparator level) by that constant"
 
 # Crossings between clk_core and clk_reg
 [[crossing]]

@@ -101,8 +101,8 @@ reason = "the status words are held by the core until acknowledged, and the regi
 # Port bits that the interface specification fixes or reserves
 # Register bits that synthesis folds
 [[retimed]]
-registers = ["u_candidate_gen.block_reach_high*", "u_motion_engine.level1_entry*", "u_disparity_engine.level1_entry*"]
-reason = "these registers have no reset, and synthesis replaces the bits whose next state is a constant (the low bits of the block's reach, one bit of the first comparator level) by that constant"
+registers = ["u_candidate_gen.block_reach_high*", "u_candidate_gen.block_low*", "u_candidate_gen.block_high*", "u_motion_engine.level1_entry*", "u_disparity_engine.level1_entry*"]
+reason = "these registers have no reset, and synthesis replaces the bits whose next state is a constant (the low bits of the block's reach and of its window bounds, one bit of the first comparator level) by that constant"
 
 [[allow]]
 what = "constant_output"
