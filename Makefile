@@ -269,7 +269,7 @@ check-own: xcheck scan-sim loop-check
 # target starts no flow stage.
 scan-sim:
 	@test -f $(SCAN_DB) || { echo "error: no $(SCAN_DB)"; echo "scan shift FAIL"; exit 1; }
-	@mkdir -p $(OWN_BUILD)
+	@mkdir -p $(OWN_BUILD) $(dir $(SCAN_NETLIST))
 	@echo "== netlist from $(SCAN_DB)"
 	@FRC_INPUT=$(SCAN_DB) FRC_OUTPUT=$(SCAN_NETLIST) $(OPENROAD) -threads 2 -exit -no_init \
 	  scripts/scan_shift/write_netlist.tcl > $(OWN_BUILD)/write_netlist.log 2>&1 || \
