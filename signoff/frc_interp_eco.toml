@@ -59,7 +59,7 @@ sdc = ["constraints/frc_interp_shift.sdc"]
 
 [power]
 mode = "func"
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,rule=eco"
 
 # Scan, stitched after placement
 [[inserted]]
