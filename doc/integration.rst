@@ -87,9 +87,50 @@ own synchronizers. The port budgets in the block's SDC count from the mean
 clock arrival at the block's registers, so the chip's timing of a port
 uses the block's Liberty arcs as given.
 
+The figures below are from the final clock report of run S1 on extracted
+parasitics. Use the mean insertion to balance the chip's tree to the block,
+since the port budgets count from it.
+
+=====================  ==========================  ==========================
+figure                 slow corner                 fast corner
+=====================  ==========================  ==========================
+``clk_core`` insertion  1.804 / 2.293 / 2.954 ns    0.773 / 0.993 / 1.361 ns
+(min / mean / max)
+``clk_reg`` insertion   0.913 / 1.013 / 1.105 ns    0.382 / 0.438 / 0.492 ns
+farthest port register  0.420 ns from the mean      within sign-off's 0.5 ns
+=====================  ==========================  ==========================
+
+The input and output delays of the specification apply from that mean:
+3.75 ns for window fill and vectors, 3.0 ns for the reference request and
+response, 3.4 ns for pixels out and 8 ns for the register port. The timing
+summary of each revision in ``runs/`` gives the worst slack at each corner
+and mode from the sign-off run that it names.
+
+Both resets cross into the block asynchronously. The configuration and
+status words cross between ``clk_reg`` and ``clk_core`` by toggle
+handshakes with two-flop synchronizers (doc/interface.rst), so the chip
+needs no constraint between the two clocks beyond the block's own SDC.
+
 Scan
 ----
 
 Eight chains, seven on ``clk_core`` and one on ``clk_reg``, with
 ``scan_in[i]`` and ``scan_out[i]`` at each end. ``scan_en`` and
-``scan_mode`` are both held high during shift at 20 MHz.
+``scan_mode`` are both held high during shift at 20 MHz. The chains are
+stitched inside placement regions, and the late change adds its 12 new
+registers to chains 1, 4 and 5 beside the registers of the same bus, so
+the chain lengths differ between the revisions. Take them from each
+revision's ``chains.txt``. In the base:
+
+=====  ===========  ======
+chain  clock        flops
+=====  ===========  ======
+0      clk_core     893
+1      clk_core     998
+2      clk_core     958
+3      clk_core     1,003
+4      clk_core     978
+5      clk_core     912
+6      clk_core     1,011
+7      clk_reg      198
+=====  ===========  ======

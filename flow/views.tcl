@@ -31,5 +31,39 @@ puts "== $corner timing model: $liberty"
 if {$corner eq [lindex $::env(CORNERS) 0]} {
     set lef [file join $::env(FRC_HANDOFF) $::env(DESIGN_NAME).lef]
     write_abstract_lef -bloat_occupied_layers $lef
-    puts "== abstract: $lef"
+
+    # Free the notch in the obstructions
+    # The bloated obstruction covers the whole die box, notch included, and
+    # the notch belongs to the neighbour. It is found as the hard placement
+    # blockage at the die's upper right corner.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set notch {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set notch $box
+        }
+    }
+    if {$notch eq {}} {
+        error "no notch blockage at the die's upper right corner"
+    }
+    set width [format %g [expr {[$die dx] / double($dbu)}]]
+    set height [format %g [expr {[$die dy] / double($dbu)}]]
+    set notch_x [format %g [expr {[$notch xMin] / double($dbu)}]]
+    set notch_y [format %g [expr {[$notch yMin] / double($dbu)}]]
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    set whole "RECT  0 0 $width $height ;"
+    set count [regsub -all [string map {. \\.} $whole] $text \
+        "RECT  0 0 $width $notch_y ;\n     RECT  0 $notch_y $notch_x $height ;" text]
+    if {!$count} {
+        error "no whole-die obstruction ($whole) in $lef"
+    }
+    set handle [open $lef w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "== abstract: $lef, notch freed on $count layers"
 }

@@ -39,6 +39,7 @@ R2     a7b72aa    global route        failed    n/a        n/a         GRT-0232 
 R3     a59ef23    global route        stopped   n/a        n/a         57           n/a     n/a            n/a
 R4     378516d    detailed placement  +0.179    0          -0.293      0            n/a     709,552        36,177
 R4     6c7777f    routed repair       +0.067    0          +0.028      0            0       n/a            n/a
+S1     bc24936    sign-off (whole)    +0.049    0          +0.024      0            0       823,064        41,148
 =====  =========  ==================  ========  =========  ==========  ===========  ======  =============  ============
 
 Hold is read before any hold repair, which waits for the clock tree. The
@@ -586,3 +587,68 @@ driver, just inside the clock stage's 200 um span. The routed-repair rounds
 now give a register clock pin over 170 ps at the slow corner (about 136 ps
 at typical) a buffer of its own. R4's extraction has one such pin, this
 one, at 201 ps.
+
+S1: the whole flow from a clean checkout
+----------------------------------------
+
+S1 ran ``make -j2 -k signoff FLOW_THREADS=8`` in a new worktree with an
+empty build folder, starting at commit 48171a2 at 07:55. The checkout was
+moved forward four times while it ran, each time before the stage that the
+new commit touched: the port-leaf step (bc24936) before the routed repair,
+and the pending list, the late change's patch, netlist edit, cell budget
+and configuration (e7e5137 to 4116142) before the late change started.
+None of these commits changes an input of a stage that had already run.
+
+Synthesis to detailed route repeated R4's figures (global route 0
+overflow, setup +0.060 ns and hold +0.025 ns on the estimate, detailed
+route 0 violations and 0 antennas after two rounds). The routed repair:
+
+=====  ==========  ==========  ==================================================
+round  setup (ns)  hold (ns)   port registers over 0.45 ns / clock pins over 170 ps
+=====  ==========  ==========  ==================================================
+0      -0.262      -0.129      4 / 0, then 8 moved and 208 cells repaired
+1      -0.021      -0.300      0 / 0, 13 cells repaired
+2      +0.051      +0.024      0 / 0, kept
+=====  ==========  ==========  ==================================================
+
+Hold fell to -0.300 ns after round 0 because the moved registers changed
+their neighbours' clock arrival; round 1 repaired it. The final clock
+report (extracted, slow corner) gives insertion 1.804 / 2.293 / 2.954 ns
+and skew 1.149 ns for ``clk_core``, the farthest port register bus
+0.420 ns from the mean (``ref_req_current_addr``), and clock pin slew at
+most 155 ps at the slow corner.
+
+The first sign-off of both revisions ran from the same make:
+
+===========================  ===================================  ====================================
+check                        base                                 late change
+===========================  ===================================  ====================================
+slack, every mode and corner  pass, setup +0.049, hold +0.024 ns   pass, setup +0.023, hold +0.021 ns
+clocks                       pass                                 fail: port skew 0.678 ns at the new
+                                                                  ``fvec_data[27]``, clock slew 258 ps
+                                                                  at the new ``stage_data1[27]``
+electrical, antenna, drc,    pass                                 pass
+lvs, routing, grid
+power, ir                    pass (45.7 mW)                       error: the workload run lacked
+                                                                  ``rule=eco``
+frozen, goals                n/a, pass                            pass (cells added within 411)
+rtl                          fail: 38 registers fed by            the same
+                             ``block_low[1]`` and
+                             ``block_high[2:1]``
+own checks                   scan shift could not write its       frozen checks, scan shift pass
+                             netlist (no folder); xcheck and
+                             loop check pass
+===========================  ===================================  ====================================
+
+The rtl misses come through three register bits that synthesis folds to
+constants, as ``block_reach_high`` does, and both configurations now list
+them under ``[[retimed]]`` (5659dfa). The late change's new bus bits now
+take the clock leaf and place of their bus's nearest bit (2f71119), the
+late-change configuration names its own workload run (cf61be0), and
+``scan-sim`` makes its netlist folder. The sign-off runs were then made
+again from the same build (S1b).
+
+The stricter antenna deck of the kit (``signoff help closing``, the
+antenna deck with diodes that only a higher metal joins left out) ran on
+S1's final GDS in 13 minutes and reported no marker in any of its 32
+categories, at the SRAM pins or elsewhere.
