@@ -118,6 +118,40 @@ foreach name [dict keys $touched] {
     }
 }
 puts "== $emptied nets emptied and removed"
+
+# Buffer the output ports that a new cell drives
+# The base has a buffer at every port that switches, and the label bits of
+# the finished vector switch only in the late change.
+set port_buffers 0
+set buffer_master [[ord::get_db] findMaster $::env(FRC_ECO_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq {} || [dict exists $base_status [[$driver getInst] getName]]} {
+        continue
+    }
+    incr port_buffers
+    set buffer [odb::dbInst_create $block $buffer_master eco_port_buffer$port_buffers]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block eco_port_net$port_buffers]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    dict set touched [$inner getName] 1
+    dict set touched [$net getName] 1
+    puts "Output port [$bterm getName] buffered after [[$driver getInst] getName]"
+}
+puts "== $port_buffers output ports buffered"
 global_connect
 
 # Legalize the new and resized cells only

@@ -19,6 +19,8 @@ export FRC_ECO_LIMIT_MARGIN = 20
 # Cells the repair rounds may bring the change to, the sign-off goal; the
 # repair also stops at 1% of the base it runs on
 export FRC_ECO_MAX_ADDED = 411
+# Buffer for an output port that the change drives, as the base's ports have
+export FRC_ECO_PORT_BUFFER = sg13g2_buf_4
 
 # The base's files are read through content stamps and never named as
 # prerequisites, since the top Makefile has rules that would rebuild them.
