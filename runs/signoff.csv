@@ -2,16 +2,16 @@ name,figure,value
 frc_interp,bench_block_cycles,48
 frc_interp,bench_estimator_held_cycles,0
 frc_interp,bench_pixel_pair_cycles,1
-frc_interp,cell_area_um2,800366
+frc_interp,cell_area_um2,823064
 frc_interp,core_area_um2,3.13198e+06
 frc_interp,die_area_um2,3.17676e+06
-frc_interp,excepted_endpoints,2208
+frc_interp,excepted_endpoints,2222
 frc_interp,exceptions,8
-frc_interp,hold_slack_ns,-0.300672
+frc_interp,hold_slack_ns,0.023972
 frc_interp,max_delays_ns,57.518
 frc_interp,period_ns,7.518
-frc_interp,power_mw,45.9996
-frc_interp,setup_slack_ns,-0.917662
-frc_interp,synth_cells,28382
-frc_interp,timed_endpoints,30664
-frc_interp,wire_length_um,2.79205e+06
+frc_interp,power_mw,45.7458
+frc_interp,setup_slack_ns,0.04861
+frc_interp,synth_cells,28452
+frc_interp,timed_endpoints,30945
+frc_interp,wire_length_um,2.70535e+06

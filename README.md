@@ -27,7 +27,75 @@ database, with no change to macros, pins, grid or clock tree.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The base revision is **signed off**: `make signoff` gave **SIGNOFF PASS
+frc_interp** (29 checks passed, 5 not applicable) in run S1b, and the
+project's own checks passed (scan shift through all eight chains,
+four-state reset, loop check). S1 is the whole flow from an empty build
+folder in a clean worktree, begun at commit 48171a2; S1b is `make signoff`
+again on that build at commit cf61be0, after the first sign-off failed
+only the `rtl` check on three register bits missing from `[[retimed]]`
+(`runs/runs.rst`, S1). No layout input changed between S1 and S1b. The
+figures are recorded in `runs/signoff.csv`, and the timing summary of the
+base is `runs/timing_summary_base.rst`.
+
+The late change is **not signed off**. Its first sign-off on the S1 base
+passed slack (setup +0.023 ns, hold +0.021 ns), equiv, frozen, goals,
+DRC and LVS, and failed port skew and clock slew at two of its new
+registers, the power workload name and the `rtl` entry above; its second
+failed a port buffer on `fvec_data[28:27]`. Each has a fix on main
+(`runs/eco.rst`), and the late change was being rebuilt and signed off
+again with them when these figures were written.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock 133 MHz, setup | met at slow, every mode | +0.049 ns worst (slow, func) | S1b sign-off |
+| hold | met at every corner | +0.024 ns worst (fast) | S1b |
+| port budgets and port skew | budgets as specified, registers within 0.5 ns of the mean | 0.420 ns (`ref_req_current_addr[12]`, slow) | S1b |
+| clock pin slew | 150 ps at typical | 123 ps | S1b |
+| slew, capacitance, fanout, SRAM pins | Liberty and SDC limits | 0 over at every corner; worst SRAM clock slew 0.421 of 0.595 ns | S1b |
+| routing | zero DRC, every macro pin reached | 0 router violations, 0 opens, KLayout deck 0 markers, LVS clean | S1b |
+| antennas | zero | 0 (check_antennas); the kit's stricter deck, 0 markers | S1b; stricter deck on S1's GDS |
+| static IR drop | at most 3% per rail | 0.089% VDD, 0.087% VSS at 45.7 mW | S1b |
+| modes | functional and scan shift at 20 MHz | both met | S1b |
+| equivalence | final netlist to synthesis and to RTL | equiv proved; rtl 6,890 of 7,170 register next states proved, the rest on 64 random runs | S1b |
+| block cycles, sustained workload | at most 48 | 48 | S1b bench |
+| pixel pair cycles | at most 1.0 | 1.0 | S1b bench |
+| spatial-candidate loop | at most 7 cycles | 7 | S1b own checks (`make loop-check`) |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | S1b |
+| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | S1b |
+| outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S1b goals |
+| instances | about 32,000 | 41,148 placed without fill; 26,739 synthesized cells without buffers and ties | S1 |
+| clock insertion and skew | plan targets 2.0 ns and 0.4 ns at slow | 1.80 to 2.95 ns, skew 1.149 ns | S1 final clock report |
+| late change cells | within 1% of 41,148 | 405 added, 0 resized, 0 moved (first late-change run on S1) | S1 late change |
+| late change clock tree | frozen | no gate added, no register moved; 12 new registers on existing leaves | S1 late change, frozen pass |
+
+## What is closed and what is open
+
+Closed:
+
+- the base revision, signed off by `make signoff` (S1b), with its hand-off
+  views, pin order file and timing summary;
+- the specification of both revisions, the interface, the review table,
+  and the reference model with a rule switch;
+- the floorplan (macro gaps, notch snapped outward, SRAM wrapper registers
+  on the pin edges, request strip, scan chains in regions), the clock tree
+  with its corrections on the routed database, and the routed-repair stage
+  that ends with sign-off's figures;
+- the late change's specification, patch, model, bench runs on both
+  revisions, and `make eco` on the routed base with a frozen clock tree and
+  within the 1% cell budget.
+
+Open:
+
+- the late change's sign-off: the rebuild with the port buffers (commit
+  5440537) had not finished at these figures; its earlier misses and fixes
+  are in `runs/eco.rst`;
+- clock skew 1.149 ns and latest insertion 2.95 ns against the plan's
+  targets of 0.4 ns and 2.0 ns (no sign-off limit; every sign-off limit is
+  met);
+- release 1.0: `signoff run --release` has not run on either configuration;
+- three base mutants survive, each with its reason in `runs/runs.rst`.
+
 
 ## Tools
 
@@ -62,10 +130,12 @@ Make `build/` a link to a folder under /var/cache before you run anything.
 |---|---|
 | `make flow` | synthesis to detailed placement, the floorplan check and the placed picture |
 | `make flow-route`, `make flow-final`, `make gds` | clock tree, global and detailed routing, fill, the final database and the GDS |
-| `make handoff` | LEF, Liberty for each corner, netlist, SPEF and SDC in `build/flow/handoff` |
-| `make signoff` | everything from a clean checkout to GDS, then the whole `signoff run` |
+| `make handoff` | LEF, Liberty for each corner, netlist, SPEF, SDC, pin order file and chain list in `build/flow/handoff` |
+| `make -j2 signoff` | both revisions from a clean checkout to GDS, the whole `signoff run` of each with `--record`, and the own checks |
 | `make flow-routed-repair` | repair rounds on extracted parasitics after detailed routing |
 | `make eco` | the late change on the base's final database, to GDS and hand-off views in `build/eco_flow` |
+| `make timing-summary` | the timing summary of a finished sign-off run (`SUMMARY_SIGNOFF`, `SUMMARY_REVISION`, `SUMMARY_RUN`) |
+| `make flow-routed-picture` | the routed picture from the GDS |
 | `make check-own` | the project's own checks: scan shift through every chain, four-state reset simulation, the loop check |
 | `make flow-outline`, `make flow-count`, `make power-sources` | the derived outline, the placed instance count, and the supply feed points |
 
