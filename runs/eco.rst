@@ -415,3 +415,37 @@ cells added                        441               359
 A kept cell is only as right as the match on random patterns, so the
 sign-off ``equiv`` and ``rtl`` checks of the late change decide it. The cell
 goal is now 1% of R4's 41,240 instances (412), against 399 from F4's.
+
+The late change on S1
+---------------------
+
+The late change ran three times on S1's signed-off base, from ``make
+signoff`` and then by hand in a second worktree:
+
+=========================  ===========================  ===========================  ===========================
+figure                     S1, first (4116142)          S1b (cf61be0)                S2 (5440537)
+=========================  ===========================  ===========================  ===========================
+cells added by the plan    359, 112 removed, 95 kept    359, 112 removed, 95 kept    359, 112 removed, 95 kept
+cells added in all         405 (budget 411)             408 (budget 411)             see below
+flow extraction, design    setup +0.019, hold +0.021    setup +0.026, hold +0.023    see below
+sign-off slack             pass (+0.023 / +0.021 ns)    pass                         see below
+sign-off clocks            port skew 0.678 ns at        pass                         see below
+                           ``fvec_data[27]``, clock
+                           slew 258 ps at
+                           ``stage_data1[27]``
+sign-off electrical        pass                         ``fvec_data[28:27]`` have    see below
+                                                        no port buffer
+frozen, goals, equiv       pass                         pass                         see below
+rtl                        the base's 38 registers      pass                         see below
+=========================  ===========================  ===========================  ===========================
+
+In the first run the netlist edit put the new bits of the finished vector
+and the stage registers on the nearest leaf with room, which for
+``fvec_data[27]`` was 0.68 ns early and for ``stage_data1[27]`` a long
+gated leaf. A new bit of a bus that the base has now takes the leaf and
+place of the bus's nearest bit (2f71119), which cleared both. The base
+drives ``fvec_data[28:27]`` from tie cells, which need no port buffer, and
+the new registers drove the ports directly; the placement step now gives
+each output port that a new cell drives an ``sg13g2_buf_4`` (5440537). The
+power check of the first run failed only because the workload named the
+base's bench run, which the late change's bench does not hold.

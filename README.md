@@ -108,7 +108,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
 
     make ci
 
-`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 15 minutes (896 s, commit 2e1df73). It runs:
+`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 12 minutes (709 s, commit 8bf0afa). It runs:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on both
   configurations, `signoff/frc_interp.toml` and `signoff/frc_interp_eco.toml`
