@@ -38,13 +38,14 @@ only the `rtl` check on three register bits missing from `[[retimed]]`
 figures are recorded in `runs/signoff.csv`, and the timing summary of the
 base is `runs/timing_summary_base.rst`.
 
-The late change is **not signed off**. Its first sign-off on the S1 base
-passed slack (setup +0.023 ns, hold +0.021 ns), equiv, frozen, goals,
-DRC and LVS, and failed port skew and clock slew at two of its new
-registers, the power workload name and the `rtl` entry above; its second
-failed a port buffer on `fvec_data[28:27]`. Each has a fix on main
-(`runs/eco.rst`), and the late change was being rebuilt and signed off
-again with them when these figures were written.
+The late change is **not signed off**. Its sign-off in S1b on the S1 base
+passed 29 checks (slack with setup +0.026 ns and hold +0.023 ns on the
+flow's extraction, clocks, equiv, rtl, frozen, goals, DRC, LVS, power and
+IR among them) and failed one: `electrical`, because the new label
+registers drive `fvec_data[28:27]` with no port buffer. The placement step
+now buffers them (commit 5440537), and that rebuild (run S2) was in
+sign-off when these figures were written. Its earlier misses and fixes are
+in `runs/eco.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -87,9 +88,9 @@ Closed:
 
 Open:
 
-- the late change's sign-off: the rebuild with the port buffers (commit
-  5440537) had not finished at these figures; its earlier misses and fixes
-  are in `runs/eco.rst`;
+- the late change's sign-off: S1b failed only its port buffers
+  (`signoff/pending`); the rebuild with them (S2, commit 5440537) had not
+  finished at these figures;
 - clock skew 1.149 ns and latest insertion 2.95 ns against the plan's
   targets of 0.4 ns and 2.0 ns (no sign-off limit; every sign-off limit is
   met);
