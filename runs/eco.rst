@@ -426,17 +426,17 @@ signoff`` and then by hand in a second worktree:
 figure                     S1, first (4116142)          S1b (cf61be0)                S2 (5440537)
 =========================  ===========================  ===========================  ===========================
 cells added by the plan    359, 112 removed, 95 kept    359, 112 removed, 95 kept    359, 112 removed, 95 kept
-cells added in all         405 (budget 411)             408 (budget 411)             see below
-flow extraction, design    setup +0.019, hold +0.021    setup +0.026, hold +0.023    see below
-sign-off slack             pass (+0.023 / +0.021 ns)    pass                         see below
-sign-off clocks            port skew 0.678 ns at        pass                         see below
+cells added in all         405 (budget 411)             408 (budget 411)             410 (budget 411)
+flow extraction, design    setup +0.019, hold +0.021    setup +0.026, hold +0.023    setup +0.027, hold +0.023
+sign-off slack             pass (+0.023 / +0.021 ns)    pass                         pass (+0.023 / +0.023 ns)
+sign-off clocks            port skew 0.678 ns at        pass                         pass
                            ``fvec_data[27]``, clock
                            slew 258 ps at
                            ``stage_data1[27]``
-sign-off electrical        pass                         ``fvec_data[28:27]`` have    see below
+sign-off electrical        pass                         ``fvec_data[28:27]`` have    pass
                                                         no port buffer
-frozen, goals, equiv       pass                         pass                         see below
-rtl                        the base's 38 registers      pass                         see below
+frozen, goals, equiv       pass                         pass                         pass
+rtl                        the base's 38 registers      pass                         pass
 =========================  ===========================  ===========================  ===========================
 
 In the first run the netlist edit put the new bits of the finished vector
@@ -449,3 +449,7 @@ the new registers drove the ports directly; the placement step now gives
 each output port that a new cell drives an ``sg13g2_buf_4`` (5440537). The
 power check of the first run failed only because the workload named the
 base's bench run, which the late change's bench does not hold.
+
+S2 gave SIGNOFF PASS frc_interp-eco (30 checks passed, 4 not applicable),
+recorded in ``runs/signoff.csv``, with the frozen checks and the scan shift
+through all eight chains passing in ``make eco-check``.

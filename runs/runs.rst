@@ -39,7 +39,8 @@ R2     a7b72aa    global route        failed    n/a        n/a         GRT-0232 
 R3     a59ef23    global route        stopped   n/a        n/a         57           n/a     n/a            n/a
 R4     378516d    detailed placement  +0.179    0          -0.293      0            n/a     709,552        36,177
 R4     6c7777f    routed repair       +0.067    0          +0.028      0            0       n/a            n/a
-S1     bc24936    sign-off (whole)    +0.049    0          +0.024      0            0       823,064        41,148
+S1b    cf61be0    sign-off, base      +0.049    0          +0.024      0            0       823,064        41,148
+S2     5440537    sign-off, late ch.  +0.023    0          +0.023      0            0       826,330        n/a
 =====  =========  ==================  ========  =========  ==========  ===========  ======  =============  ============
 
 Hold is read before any hold repair, which waits for the clock tree. The

@@ -18,16 +18,16 @@ frc_interp,wire_length_um,2.70535e+06
 frc_interp-eco,bench_block_cycles,48
 frc_interp-eco,bench_estimator_held_cycles,0
 frc_interp-eco,bench_pixel_pair_cycles,1
-frc_interp-eco,cell_area_um2,826298
+frc_interp-eco,cell_area_um2,826327
 frc_interp-eco,core_area_um2,3.13198e+06
 frc_interp-eco,die_area_um2,3.17676e+06
 frc_interp-eco,excepted_endpoints,2226
 frc_interp-eco,exceptions,8
-frc_interp-eco,hold_slack_ns,0.023227
+frc_interp-eco,hold_slack_ns,0.023136
 frc_interp-eco,max_delays_ns,57.518
 frc_interp-eco,period_ns,7.518
-frc_interp-eco,power_mw,45.8531
-frc_interp-eco,setup_slack_ns,0.023435
+frc_interp-eco,power_mw,45.8527
+frc_interp-eco,setup_slack_ns,0.022966
 frc_interp-eco,synth_cells,28787
 frc_interp-eco,timed_endpoints,31009
-frc_interp-eco,wire_length_um,2.74715e+06
+frc_interp-eco,wire_length_um,2.7472e+06

@@ -38,14 +38,13 @@ only the `rtl` check on three register bits missing from `[[retimed]]`
 figures are recorded in `runs/signoff.csv`, and the timing summary of the
 base is `runs/timing_summary_base.rst`.
 
-The late change is **not signed off**. Its sign-off in S1b on the S1 base
-passed 29 checks (slack with setup +0.026 ns and hold +0.023 ns on the
-flow's extraction, clocks, equiv, rtl, frozen, goals, DRC, LVS, power and
-IR among them) and failed one: `electrical`, because the new label
-registers drive `fvec_data[28:27]` with no port buffer. The placement step
-now buffers them (commit 5440537), and that rebuild (run S2) was in
-sign-off when these figures were written. Its earlier misses and fixes are
-in `runs/eco.rst`.
+The late change is **signed off** too: its sign-off configuration gave
+**SIGNOFF PASS frc_interp-eco** in run S2 (commit 5440537, `make eco
+eco-check` on the S1 base, then `signoff run signoff/frc_interp_eco.toml
+--record`), with the frozen and scan shift checks passing. S2 is the
+third late-change build on S1: S1b failed only two port buffers, which the
+placement step now adds (`runs/eco.rst`). Its timing summary is
+`runs/timing_summary_eco.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -67,8 +66,9 @@ in `runs/eco.rst`.
 | outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S1b goals |
 | instances | about 32,000 | 41,148 placed without fill; 26,739 synthesized cells without buffers and ties | S1 |
 | clock insertion and skew | plan targets 2.0 ns and 0.4 ns at slow | 1.80 to 2.95 ns, skew 1.149 ns | S1 final clock report |
-| late change cells | within 1% of 41,148 | 405 added, 0 resized, 0 moved (first late-change run on S1) | S1 late change |
-| late change clock tree | frozen | no gate added, no register moved; 12 new registers on existing leaves | S1 late change, frozen pass |
+| late change cells | within 1% of 41,148 | 410 added, 0 resized, 0 moved | S2 |
+| late change clock tree | frozen | no gate added, no register moved; 12 new registers on existing leaves | S2 frozen check |
+| late change, every target above | as the base | SIGNOFF PASS, equivalent to the patched RTL (equiv and rtl) | S2 |
 
 ## What is closed and what is open
 
@@ -88,9 +88,9 @@ Closed:
 
 Open:
 
-- the late change's sign-off: S1b failed only its port buffers
-  (`signoff/pending`); the rebuild with them (S2, commit 5440537) had not
-  finished at these figures;
+- the late change's sign-off came from a build by hand on the signed-off
+  base (S2), not from the same `make signoff` as the base, because its last
+  fix landed after that run;
 - clock skew 1.149 ns and latest insertion 2.95 ns against the plan's
   targets of 0.4 ns and 2.0 ns (no sign-off limit; every sign-off limit is
   met);
