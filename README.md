@@ -94,7 +94,9 @@ Open:
 - clock skew 1.149 ns and latest insertion 2.95 ns against the plan's
   targets of 0.4 ns and 2.0 ns (no sign-off limit; every sign-off limit is
   met);
-- release 1.0: `signoff run --release` has not run on either configuration;
+- release 1.0: `signoff run --release` was started on both configurations
+  (S1 base, S2 late change) at 14:40 and had not finished at this commit,
+  so release 1.0 is not declared;
 - three base mutants survive, each with its reason in `runs/runs.rst`.
 
 
