@@ -27,6 +27,11 @@ database, with no change to macros, pins, grid or clock tree.
 
 ## Status
 
+**Release 1.0** is the commit that adds this line. `signoff run --release`
+gave SIGNOFF PASS on both configurations: `frc_interp` (30 passed, on the
+S1 build at cf61be0) and `frc_interp-eco` (31 passed, on the S2 build at
+5440537). The release bars leave nothing open.
+
 The base revision is **signed off**: `make signoff` gave **SIGNOFF PASS
 frc_interp** (29 checks passed, 5 not applicable) in run S1b, and the
 project's own checks passed (scan shift through all eight chains,
@@ -94,9 +99,7 @@ Open:
 - clock skew 1.149 ns and latest insertion 2.95 ns against the plan's
   targets of 0.4 ns and 2.0 ns (no sign-off limit; every sign-off limit is
   met);
-- release 1.0: `signoff run --release` was started on both configurations
-  (S1 base, S2 late change) at 14:40 and had not finished at this commit,
-  so release 1.0 is not declared;
+
 - three base mutants survive, each with its reason in `runs/runs.rst`.
 
 
