@@ -36,9 +36,9 @@ flow-detail: $(FLOW_BUILD)/8_detail_place.odb
 # Synthesis
 # Stamp synthesis on the settings it reads, so that later stages' settings
 # in flow/config.mk don't rerun it
-SYNTH_SETTINGS = +FRC_RTL_DIR +PLATFORM +LIB_FILES +ABC_CLOCK_PERIOD_IN_PS +ABC_AREA +REMOVE_ABC_BUFFERS
+SYNTH_SETTINGS = +FRC_RTL_DIR +PLATFORM +LIB_FILES +ABC_CLOCK_PERIOD_IN_PS +ABC_AREA +REMOVE_ABC_BUFFERS +YOSYS_MAX_THREADS
 $(FLOW_BUILD)/stamps/1_synth: FORCE
-	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl $(SYNTH_SETTINGS)
+	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/canonical_netlist.py $(SYNTH_SETTINGS)
 
 $(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@echo "== synthesis from $(FRC_RTL_DIR)"
@@ -47,7 +47,9 @@ $(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v >> $(FLOW_BUILD)/logs/1_synth.log 2>&1 || \
 	  { tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
 	@mkdir -p $(dir $@)
-	@cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@python3 flow/canonical_netlist.py $(ORFS_RESULTS)/1_2_yosys.v $@.partial --liberty $(LIB_FILES) \
+	  >> $(FLOW_BUILD)/logs/1_synth.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/1_synth.log; exit 1; }
+	@mv $@.partial $@
 	@grep -E "Chip area|cells$$" $(FLOW_BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt | head -2
 
 # Own stages: name, input, script, further inputs

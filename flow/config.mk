@@ -35,6 +35,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7518
 # removed at the floorplan because repair sizes the nets from placement.
 export ABC_AREA = 1
 export REMOVE_ABC_BUFFERS = 1
+# Yosys otherwise takes its thread count from the machine's cores.
+export YOSYS_MAX_THREADS = 1
 
 # Floorplan
 # The notched core area is chosen so that the scan-replaced cell area plus

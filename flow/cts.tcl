@@ -398,7 +398,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # Repair hold at both corners
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 source flow/open.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Mirror cells to shorten wires
+# This runs here, on the database as read, because at the end of the tree
+# stage's session two builds of the same placement mirrored different cells.
+optimize_mirroring
+
 # Route the clock trunk first, on the clock layers
 # The router takes the nets that clock no register directly ahead of the
 # signals and keeps them on these layers, with any spacing rule that the
