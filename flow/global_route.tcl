@@ -44,6 +44,19 @@ foreach instance [$block getInsts] {
     }
 }
 
+# Block Metal4 over the SRAMs for the detailed router too
+# The adjustment above binds only the global router. The detailed router
+# still took the gaps between the macros' Metal4 stripes for room: in one
+# build a clock leaf at the lowest west macro's pin edge ran 4 um into the
+# macro on Metal4 against a VDD! pin and crossed the macro grid's Metal5
+# strap beside it, and that short outlived every iteration.
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] isBlock]} {
+        set box [$instance getBBox]
+        odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
+
 # Route, keeping the result when congestion is left
 tee -variable route_messages [list global_route -congestion_iterations $::env(FRC_CONGESTION_ITERATIONS) \
     -allow_congestion -verbose -congestion_report_file $::env(FRC_REPORTS)/congestion.rpt]
