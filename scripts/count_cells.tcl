@@ -62,7 +62,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # Sort every instance
-set groups {macros fillers unplaced taps ties clock_buffers timing_buffers antenna logic}
+set groups {macros fillers unplaced taps ties clock_buffers hold_buffers timing_buffers antenna logic}
 foreach group $groups {
     set count($group) 0
 }
@@ -82,6 +82,8 @@ foreach instance [$block getInsts] {
         set group ties
     } elseif {[dict exists $clock_buffers [$instance getName]]} {
         set group clock_buffers
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $name] && [string match hold* [$instance getName]]} {
+        set group hold_buffers
     } elseif {[regexp {^sg13g2_(buf|dlygate)} $name]} {
         set group timing_buffers
     } elseif {[string match CORE_ANTENNA* $type] || [string match sg13g2_antenna* $name]} {
@@ -94,12 +96,13 @@ foreach instance [$block getInsts] {
 
 # Print the count
 set placed 0
-foreach group {taps ties clock_buffers timing_buffers antenna logic} {
+foreach group {taps ties clock_buffers hold_buffers timing_buffers antenna logic} {
     incr placed $count($group)
 }
 puts "Placed standard cells in $::env(FRC_INPUT): $placed"
 puts [format "  %-48s %7d" "logic and registers" $count(logic)]
 puts [format "  %-48s %7d" "timing buffers (buffers and delay cells)" $count(timing_buffers)]
+puts [format "  %-48s %7d" "hold buffers" $count(hold_buffers)]
 puts [format "  %-48s %7d" "clock buffers (buffers and inverters on clocks)" $count(clock_buffers)]
 puts [format "  %-48s %7d" "tie cells" $count(ties)]
 puts [format "  %-48s %7d" "tap cells" $count(taps)]
