@@ -621,25 +621,25 @@ most 155 ps at the slow corner.
 
 The first sign-off of both revisions ran from the same make:
 
-===========================  ===================================  ====================================
-check                        base                                 late change
-===========================  ===================================  ====================================
-slack, every mode and corner  pass, setup +0.049, hold +0.024 ns   pass, setup +0.023, hold +0.021 ns
-clocks                       pass                                 fail: port skew 0.678 ns at the new
-                                                                  ``fvec_data[27]``, clock slew 258 ps
-                                                                  at the new ``stage_data1[27]``
-electrical, antenna, drc,    pass                                 pass
-lvs, routing, grid
-power, ir                    pass (45.7 mW)                       error: the workload run lacked
-                                                                  ``rule=eco``
-frozen, goals                n/a, pass                            pass (cells added within 411)
-rtl                          fail: 38 registers fed by            the same
-                             ``block_low[1]`` and
-                             ``block_high[2:1]``
-own checks                   scan shift could not write its       frozen checks, scan shift pass
-                             netlist (no folder); xcheck and
-                             loop check pass
-===========================  ===================================  ====================================
+=============================  ===================================  ====================================
+check                          base                                 late change
+=============================  ===================================  ====================================
+slack, every mode and corner   pass, setup +0.049, hold +0.024 ns   pass, setup +0.023, hold +0.021 ns
+clocks                         pass                                 fail: port skew 0.678 ns at the new
+                                                                    ``fvec_data[27]``, clock slew 258 ps
+                                                                    at the new ``stage_data1[27]``
+electrical, antenna, drc,      pass                                 pass
+lvs, routing, grid  
+power, ir                      pass (45.7 mW)                       error: the workload run lacked
+                                                                    ``rule=eco``
+frozen, goals                  n/a, pass                            pass (cells added within 411)
+rtl                            fail: 38 registers fed by            the same
+                               ``block_low[1]`` and
+                               ``block_high[2:1]``
+own checks                     scan shift could not write its       frozen checks, scan shift pass
+                               netlist (no folder); xcheck and
+                               loop check pass
+=============================  ===================================  ====================================
 
 The rtl misses come through three register bits that synthesis folds to
 constants, as ``block_reach_high`` does, and both configurations now list
@@ -653,3 +653,51 @@ The stricter antenna deck of the kit (``signoff help closing``, the
 antenna deck with diodes that only a higher metal joins left out) ran on
 S1's final GDS in 13 minutes and reported no marker in any of its 32
 categories, at the SRAM pins or elsewhere.
+
+Mutant survivors
+----------------
+
+Three mutants of the base survive every bench run, and the prover of
+``signoff run --only mutants`` gives up on them within its time limit. None
+of them changes an output in any cycle, for the reasons below.
+
+======  ==============================================  ===============================================
+number  change                                          effect
+======  ==============================================  ===============================================
+26      ``u_motion_engine.shift_valid`` stuck at 1      extra motion entries between blocks
+95      ``u_candidate_gen.motion_pair_vertical`` loads  the register differs in slots 5 and 6 only
+        on every edge but the one after
+        ``upper_place``
+100     ``u_checked_vector_0.request_q`` is not reset   one extra macro read after a core reset
+======  ==============================================  ===============================================
+
+With ``shift_valid`` stuck, the motion engine's difference, accumulator and
+comparator stages also run in the cycles between blocks, on the held flags
+of slot 47, so the engine raises ``winner_valid`` there and can move its
+winner. The candidate generator takes the winners only when both engines
+raise ``winner_valid``. The disparity engine does so only on a block's real
+slot 47, because both engines follow the same slot stream through the same
+stages. A block's slots follow one another without a gap, so the extra
+entries fall between blocks only. The first entry of each accumulator in a
+block is a row 0 slot, which reloads it, and slot 7 reloads the best cost
+and the winner, so every real entry meets the same state as without the
+mutant.
+
+The inputs of ``motion_update``, which are ``motion_candidate2`` and the
+block's reach, change only at ``upper_place`` (slot 4) and at a block start.
+The mutated register therefore holds the unmutated value from slot 7 to
+slot 47. Only the read flags of slots 17 to 31 depend on it, and the engines
+drop the read flag outside a block.
+
+``write_q`` and ``read_pending`` are still reset. A core reset that arrives
+while ``request_q`` is high turns the macro's next access into a read
+(``A_MEN`` high, ``A_WEN`` low) where the unmutated wrapper has none, and a
+read never changes the contents. With ``scan_mode`` low the reset
+synchronizer holds the core in reset over at least two edges, in which
+``request_q`` loads ``request``, which is low in reset. ``read_pending``
+stays reset, so ``read_data`` keeps its value. With ``scan_mode`` high a pin
+pulse between two edges can leave ``request_q`` high after the reset, and
+the read then also loads ``read_data``. The compensator uses that word only
+in ``FETCH_CAPTURE``, right after the word of its own read has been loaded,
+and its first read after a reset waits for a checked row, so the extra word
+is always replaced before it is used.

@@ -168,6 +168,9 @@ module frc_interp_tb;
   bit background_registers = 1'b0;
   int pause_tvec_block = -1;
   int pause_fill_column = -1;
+  int hold_fvec_index = -1;
+  longint tvec_release_cycle = -1;
+  longint fvec_release_cycle = -1;
   logic [31:0] random_state [8];
 
   // Fails the run with a message
@@ -889,6 +892,10 @@ module frc_interp_tb;
       tvec_valid = 1'b0;
     end
 
+    // lift a temporal pause on its release cycle
+    if (cycle == tvec_release_cycle)
+      pause_tvec_block = -1;
+
     // present source words
     if (!fill_valid && sources_on && fill_state != FILL_IDLE && !fill_paused() && !chance(0, fill_gap_percent)) begin
       fill_junk = extra_fill_words && chance(0, 2);
@@ -919,6 +926,14 @@ module frc_interp_tb;
 
     // check finished vectors
     fvec_ready = next_ready(0, fvec_ready_percent);
+
+    // hold a finished vector on the port until its release cycle
+    if (fvec_segment == 0 && fvec_index == hold_fvec_index && fvec_valid === 1'b1) begin
+      if (cycle == fvec_release_cycle)
+        hold_fvec_index = -1;
+      else
+        fvec_ready = 1'b0;
+    end
     if (fvec_valid === 1'b1 && fvec_ready)
       take_vector();
 
@@ -1366,6 +1381,31 @@ module frc_interp_tb;
     pause_fill_column = -1;
   endtask
 
+  // End the left check of one eye row on the edge that starts block 4 of the next left eye row
+  // That edge both frees a vector row half and starts a block, which free-running
+  // streams never line up. Temporal words offered at a falling edge start the
+  // block at the fifth rising edge, and a vector port freed at a falling edge
+  // reaches the estimator with the row check at the third, so the port is freed
+  // two cycles after the words are offered.
+  task automatic run_check_meeting(input int eye_row);
+    pause_tvec_block = 2 * eye_row * BLOCK_COLUMNS + 4;
+    hold_fvec_index = 2 * (eye_row - 1) * BLOCK_COLUMNS + 76;
+    while (!(tvec_block == pause_tvec_block && tvec_index == 0 && !tvec_valid
+             && fvec_index == hold_fvec_index && fvec_valid === 1'b1))
+      @(negedge clk_core);
+    $display("[%0t] temporal words held before block %0d, finished vector %0d held on the port",
+             $time, pause_tvec_block, hold_fvec_index);
+
+    // let the estimator finish block 3 and the check reach block 79
+    repeat (300) @(negedge clk_core);
+    tvec_release_cycle = cycle + 2;
+    fvec_release_cycle = cycle + 4;
+    while (hold_fvec_index >= 0)
+      @(negedge clk_core);
+    $display("[%0t] left check of eye row %0d ended on the edge that starts block 4 of eye row %0d",
+             $time, eye_row - 1, eye_row);
+  endtask
+
   // Test programs
   task automatic run_plain();
     check_registers_at_start();
@@ -1578,6 +1618,9 @@ module frc_interp_tb;
     write_check(test_value[0]);
     wait_configuration();
     start_sources();
+    fork
+      run_check_meeting(12);
+    join_none
     wait_pairs(0, 8 * PAIRS_PER_EYE_ROW + 123);
     write_check(test_value[1]);
     wait_pairs(0, 20 * PAIRS_PER_EYE_ROW + 4567);
