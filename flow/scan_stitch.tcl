@@ -468,7 +468,7 @@ foreach {index port members} $chains {
     $scan_out connect $net
     if {$old ne "NULL"} {
         foreach iterm [$old getITerms] {
-            lappend tie_cells [$iterm getInst]
+            lappend tie_cells [[$iterm getInst] getName]
         }
     }
     puts $report "$index $port [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
@@ -503,7 +503,11 @@ foreach hop [lrange [lsort -real -decreasing -index 0 $hops] 0 9] {
 }
 
 # Remove ties left without a load
-foreach instance [lsort -unique $tie_cells] {
+# Sort them by name: an object handle's text holds its memory address, and
+# removing them in that order numbered the later objects differently from
+# one build to the next.
+foreach name [lsort -unique $tie_cells] {
+    set instance [$block findInst $name]
     set loaded 0
     foreach iterm [$instance getITerms] {
         set net [$iterm getNet]
