@@ -147,14 +147,15 @@ if {![info exists ::frc_port_leaves_count] || !$::frc_port_leaves_count} {
         lassign [$instance getLocation] x y
         incr buffered
         set index $buffered
-        while {[$block findInst clock_slew_$index] ne "NULL" || [$block findNet clock_slew_$index] ne "NULL"} {
+        # Give the net a name of its own, since a Verilog module holds cells
+        # and nets in one name space
+        while {[$block findInst clock_slew_$index] ne "NULL" || [$block findNet clock_slew_net_$index] ne "NULL"} {
             incr index
         }
-        set name clock_slew_$index
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FRC_CLOCK_LEAF_BUFFER)] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(FRC_CLOCK_LEAF_BUFFER)] clock_slew_$index]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block clock_slew_net_$index]
         $net setSigType CLOCK
         set clock_pin [$instance findITerm CLK]
         [$buffer findITerm A] connect [$clock_pin getNet]
