@@ -72,8 +72,9 @@ north to south, VDD and VSS each every 75.6 um. Feed them from the chip's
 TopMetal2 straps running east to west. The static drop figures of the
 block assume one TopMetal2 strap of each net every 150 um, VDD and VSS
 alternating 75 um apart, with the first VDD strap 75 um above the block's
-lower edge. At that pitch the block's own drop was 0.18% on VDD and 0.10%
-on VSS (run F4a). The limit of 3% is shared between the chip and the block
+lower edge. At that pitch the block's own static drop is 0.108% on VDD and
+0.107% on VSS at 45.8 mW (sign-off of run S5, base; the late change gives
+the same to 0.001%). The limit of 3% is shared between the chip and the block
 because their drops add, so a chip grid with a wider pitch must be
 checked against the chip's own share.
 
@@ -87,18 +88,22 @@ own synchronizers. The port budgets in the block's SDC count from the mean
 clock arrival at the block's registers, so the chip's timing of a port
 uses the block's Liberty arcs as given.
 
-The figures below are from the final clock report of run S1 on extracted
-parasitics. Use the mean insertion to balance the chip's tree to the block,
-since the port budgets count from it.
+The figures below are the base's, from the final clock report of run S5
+on extracted parasitics. Use the mean insertion to balance the chip's tree
+to the block, since the port budgets count from it.
 
-=====================  ==========================  ==========================
-figure                 slow corner                 fast corner
-=====================  ==========================  ==========================
-``clk_core`` insertion  1.804 / 2.293 / 2.954 ns    0.773 / 0.993 / 1.361 ns
-(min / mean / max)
-``clk_reg`` insertion   0.913 / 1.013 / 1.105 ns    0.382 / 0.438 / 0.492 ns
-farthest port register  0.420 ns from the mean      within sign-off's 0.5 ns
-=====================  ==========================  ==========================
+========================  ==========================  ==========================
+figure                    slow corner                 fast corner
+========================  ==========================  ==========================
+``clk_core`` insertion,   1.873 / 2.276 / 3.364 ns    0.801 / 0.980 / 1.570 ns
+min / mean / max
+``clk_reg`` insertion     0.918 / 1.009 / 1.090 ns    0.389 / 0.437 / 0.477 ns
+farthest port register    0.279 ns from the mean      0.130 ns from the mean
+========================  ==========================  ==========================
+
+The late change keeps the tree. Its mean ``clk_core`` insertion is
+2.284 ns slow and 0.983 ns fast, and its farthest port register lies
+0.285 ns from the mean.
 
 The input and output delays of the specification apply from that mean:
 3.75 ns for window fill and vectors, 3.0 ns for the reference request and
@@ -120,17 +125,17 @@ Eight chains, seven on ``clk_core`` and one on ``clk_reg``, with
 stitched inside placement regions, and the late change adds its 12 new
 registers to chains 1, 4 and 5 beside the registers of the same bus, so
 the chain lengths differ between the revisions. Take them from each
-revision's ``chains.txt``. In the base:
+revision's ``chains.txt``. In run S5:
 
-=====  ===========  ======
-chain  clock        flops
-=====  ===========  ======
-0      clk_core     893
-1      clk_core     998
-2      clk_core     958
-3      clk_core     1,003
-4      clk_core     978
-5      clk_core     912
-6      clk_core     1,011
-7      clk_reg      198
-=====  ===========  ======
+=====  ===========  ======  ===========
+chain  clock        base    late change
+=====  ===========  ======  ===========
+0      clk_core     1,004   1,004
+1      clk_core     941     946
+2      clk_core     959     959
+3      clk_core     970     970
+4      clk_core     943     949
+5      clk_core     929     930
+6      clk_core     1,007   1,007
+7      clk_reg      198     198
+=====  ===========  ======  ===========

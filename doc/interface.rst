@@ -217,16 +217,16 @@ The register port runs on ``clk_reg`` with a four-phase handshake:
 A read of an unused address returns 0, and a write to one or to a read-only
 register is acknowledged and ignored.
 
-=======  ==============  ====  ===========  =========================================================
-address  name            type  reset        fields
-=======  ==============  ====  ===========  =========================================================
-0x00     ``ID``          RO    0x46524331   block identifier
-0x01     ``CHECK``       RW    0x00000221   3:0 ``lr_tolerance``, 7:4 ``md_tolerance``, 11:8 ``depth_margin``; other bits read 0
-0x02     ``STATUS``      RO    0            0 configuration loaded in the core, 1 transfer in flight, 15:8 frame pairs started since core reset (wraps)
-0x03     ``BLOCK_COUNT`` RO    0            blocks estimated since core reset (wraps)
-0x04     ``WORK_CYCLES`` RO    0            estimator work cycles since core reset (wraps)
-0x05     ``HELD_CYCLES`` RO    0            estimator cycles held by the vector buffers since core reset (wraps)
-=======  ==============  ====  ===========  =========================================================
+=======  ===============  ====  ===========  =========================================================
+address  name             type  reset        fields
+=======  ===============  ====  ===========  =========================================================
+0x00     ``ID``           RO    0x46524331   block identifier
+0x01     ``CHECK``        RW    0x00000221   3:0 ``lr_tolerance``, 7:4 ``md_tolerance``, 11:8 ``depth_margin``; other bits read 0
+0x02     ``STATUS``       RO    0            0 configuration loaded in the core, 1 transfer in flight, 15:8 frame pairs started since core reset (wraps)
+0x03     ``BLOCK_COUNT``  RO    0            blocks estimated since core reset (wraps)
+0x04     ``WORK_CYCLES``  RO    0            estimator work cycles since core reset (wraps)
+0x05     ``HELD_CYCLES``  RO    0            estimator cycles held by the vector buffers since core reset (wraps)
+=======  ===============  ====  ===========  =========================================================
 
 ``STATUS`` bits 15:8 and registers 0x03 to 0x05 are snapshots from the core.
 A snapshot is renewed whenever the previous one has landed, within about
@@ -262,11 +262,11 @@ Shared resources
 
 These outcomes are inside the block, but they decide its timing.
 
-=======================================================  ====================================================================================
-where two requests meet                                  outcome
-=======================================================  ====================================================================================
-window write and engine read on one window macro         the read goes first; the write waits for a slot without a read. They never touch the same word, because the written slot is outside every running block's reach.
-cross-check write and compensator read of a checked-vector macro   the read goes first; the write waits one cycle. They never touch the same half.
-candidate generator and cross-check on a vector row macro          the candidate generator goes first; the cross-check waits. The cross-check reads only complete rows.
-register write while a configuration transfer is in flight         the register takes the new value at once. The transfer in flight carries the old value, and a second transfer carries the new one. Several writes during one transfer send only the last value.
-=======================================================  ====================================================================================
+================================================================  ===============================================================================================================================================================================================
+where two requests meet                                           outcome
+================================================================  ===============================================================================================================================================================================================
+window write and engine read on one window macro                  the read goes first; the write waits for a slot without a read. They never touch the same word, because the written slot is outside every running block's reach.
+cross-check write and compensator read of a checked-vector macro  the read goes first; the write waits one cycle. They never touch the same half.
+candidate generator and cross-check on a vector row macro         the candidate generator goes first; the cross-check waits. The cross-check reads only complete rows.
+register write while a configuration transfer is in flight        the register takes the new value at once. The transfer in flight carries the old value, and a second transfer carries the new one. Several writes during one transfer send only the last value.
+================================================================  ===============================================================================================================================================================================================

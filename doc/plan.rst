@@ -38,16 +38,16 @@ index          meaning                                             range
 
 A quarter-resolution block covers 16x16 full-resolution pixels.
 
-=============================  ==============================  ==============
-figure                         value                           basis
-=============================  ==============================  ==============
-core clock                     133 MHz, 7.518 ns               specification
-estimator slot                 48 cycles a block               6 candidates x 8 rows
-blocks per frame pair          7,200                           80 x 45 x 2
-estimation load                20.7 Mcycle/s                   15.6% of the clock
-compensated pixels             110.6 Mpixel/s                  one new frame per eye per input frame
-compensation load              55.3 Mcycle/s at 2 pixels/cycle 41.6% of the clock
-=============================  ==============================  ==============
+=============================  =================================  =====================================
+figure                         value                              basis
+=============================  =================================  =====================================
+core clock                     133 MHz, 7.518 ns                  specification
+estimator slot                 48 cycles a block                  6 candidates x 8 rows
+blocks per frame pair          7,200                              80 x 45 x 2
+estimation load                20.7 Mcycle/s                      15.6% of the clock
+compensated pixels             110.6 Mpixel/s                     one new frame per eye per input frame
+compensation load              55.3 Mcycle/s at 2 pixels/cycle    41.6% of the clock
+=============================  =================================  =====================================
 
 Vectors
 -------
@@ -67,10 +67,33 @@ Units
 -----
 
 The top ``frc_interp`` holds six units and the shared memories. The parameter
-``TAPS`` is set once, in the top, to 3. That value was chosen from the cell
-counts of the runs record (Size and TAPS): 25,666, 28,370 and 36,205
-synthesized cells at 2, 3 and 4 taps, and 32,526 placed instances at 3
-taps, the nearest of the three to the estimate of 32,000.
+``TAPS`` is set once, in the top, to 3, the planned value. The specification
+estimates 32,000 cells. At 3 taps the release run (run S5 in the runs
+record) places 40,958 instances without fill:
+
+==============================================  =======  ======================================
+cells                                           count    added by
+==============================================  =======  ======================================
+logic and registers                             26,739   synthesis (28,452 cells, of which 1,711
+                                                         buffers and 2 ties that the flow replaces)
+tie cells                                       3,062    floorplan and scan stitch, for pins held constant
+placement repair buffers                        6,400    repair after global placement
+timing buffers added later                      446      global route (421) and routed repair (25)
+clock tree cells                                3,023    clock stage (3,018) and routed repair (5)
+hold buffers                                    1,243    clock stage (694), global route (417)
+                                                         and routed repair (132)
+antenna diodes                                  37       global and detailed route
+SRAM macros                                     8
+total                                           40,958
+==============================================  =======  ======================================
+
+The logic alone lies below the estimate, and the tie, repair and clock
+cells that the flow adds (14,211) put 53% on top of it. Synthesis gives
+25,666, 28,370 and 36,205 cells at 2, 3 and 4 taps (runs record, Size and
+TAPS). At the same share of added cells, 2 taps would place about 37,000
+instances, nearer the estimate but still above it, and its engines would
+test two rather than the three horizontal taps that the specification
+requires of each SAD engine. ``TAPS`` therefore stays at 3.
 
 ====================  ==========================  ======================================================
 unit                  module                      function
@@ -340,12 +363,12 @@ With the counterpart's motion ``m'`` and disparity ``d'``:
 
 The checked vector is formed by the base rule:
 
-===============  ===========================  ============================
-case             vectors out                  flags
-===============  ===========================  ============================
-consistent       ``m``, ``d``                 motion disagreement as tested
+===============  ============================  ============================
+case             vectors out                   flags
+===============  ============================  ============================
+consistent       ``m``, ``d``                  motion disagreement as tested
 not consistent   ``m``, prior disparity ``q``  low confidence
-===============  ===========================  ============================
+===============  ============================  ============================
 
 The occlusion label is 0 (none) in this revision. In the late-change revision a
 block that is not consistent takes a neighbour's vector instead and is labelled
@@ -538,12 +561,12 @@ together and the core takes data only two core edges after it sees the toggle
 change. The data it then takes is the reset value, which is sent again by the
 transfer that follows.
 
-================  =========  =======================================  ========================
-mode              SDC        clocks                                   case analysis
-================  =========  =======================================  ========================
-``func``          functional clk_core 7.518 ns, clk_reg 20 ns          scan_en 0, scan_mode 0
-``shift``         scan shift both 50 ns (20 MHz)                       scan_en 1, scan_mode 1
-================  =========  =======================================  ========================
+=========  ==========  =======================================  ========================
+mode       SDC         clocks                                   case analysis
+=========  ==========  =======================================  ========================
+``func``   functional  clk_core 7.518 ns, clk_reg 20 ns         scan_en 0, scan_mode 0
+``shift``  scan shift  both 50 ns (20 MHz)                      scan_en 1, scan_mode 1
+=========  ==========  =======================================  ========================
 
 Full scan uses eight chains, seven on ``clk_core`` and one on ``clk_reg``, so
 no chain crosses a domain and none needs a lockup latch. Chains are stitched
@@ -566,14 +589,14 @@ which it works, and it counts those cycles itself (see the interface
 specification, registers ``BLOCK_COUNT``, ``WORK_CYCLES`` and
 ``HELD_CYCLES``).
 
-===============================  ==========================================================  ======
-figure                           definition                                                  limit
-===============================  ==========================================================  ======
-``FIGURE block_cycles``          ``WORK_CYCLES / BLOCK_COUNT``                               48
-``FIGURE estimator_held_cycles`` ``HELD_CYCLES``                                             printed
-``FIGURE pixel_pair_cycles``     cycles per output pair from the first to the last, with     1.0
-                                 ``pix_ready`` high throughout
-===============================  ==========================================================  ======
+================================  =======================================================  =======
+figure                            definition                                               limit
+================================  =======================================================  =======
+``FIGURE block_cycles``           ``WORK_CYCLES / BLOCK_COUNT``                            48
+``FIGURE estimator_held_cycles``  ``HELD_CYCLES``                                          printed
+``FIGURE pixel_pair_cycles``      cycles per output pair from the first to the last, with  1.0
+                                  ``pix_ready`` high throughout
+================================  =======================================================  =======
 
 A work cycle is one from the start of the first block after a core reset in
 which the estimator is neither held by the vector buffers nor starved. It is

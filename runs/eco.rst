@@ -453,3 +453,15 @@ base's bench run, which the late change's bench does not hold.
 S2 gave SIGNOFF PASS frc_interp-eco (30 checks passed, 4 not applicable),
 recorded in ``runs/signoff.csv``, with the frozen checks and the scan shift
 through all eight chains passing in ``make eco-check``.
+
+The late change in S5
+---------------------
+
+The release run S5 (6af828f) made the late change on its own base of
+40,958 instances, with the cell goal at 409. The plan added 359 cells and
+removed 115, hold repair brought the change to 402 added, 0 resized and 0
+moved, and one repair round met the change's timing (change setup
++0.494 ns, hold +0.039 ns, design setup +0.043 ns, hold +0.013 ns on the
+flow's extraction). Its sign-off gave SIGNOFF PASS frc_interp-eco, and
+the frozen checks and the scan shift passed. The runs record (S5) gives
+its figures beside the base's.
