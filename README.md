@@ -115,9 +115,11 @@ Open:
 
 - clock skew 1.491 ns and latest insertion 3.36 ns at the slow corner
   against the plan's targets of 0.4 ns and 2.0 ns (no sign-off limit;
-  every sign-off limit is met). Both grew from S1's 1.149 ns and 2.95 ns
-  once the SRAM obstructions moved the window fill's clock leaves, and the
-  window fill's registers hold the whole spread. In the late change a new
+  every sign-off limit is met). Both are larger than S1's 1.149 ns and
+  2.95 ns. S5 is placed and routed differently from S1 from synthesis on,
+  so the SRAM obstructions are not the only change, and the window fill's
+  registers hold the whole spread (0.567 ns on the clock stage's estimate,
+  1.491 ns extracted). In the late change a new
   cross-check register on an early leaf widens the skew to 1.757 ns. This
   is the next job;
 - three mutants survive in each revision (`sad_engine` line 236,
