@@ -35,10 +35,18 @@ flow-detail: $(FLOW_BUILD)/8_detail_place.odb
 
 # Synthesis
 # Stamp synthesis on the settings it reads, so that later stages' settings
-# in flow/config.mk don't rerun it
-SYNTH_SETTINGS = +FRC_RTL_DIR +PLATFORM +LIB_FILES +ABC_CLOCK_PERIOD_IN_PS +ABC_AREA +REMOVE_ABC_BUFFERS +YOSYS_MAX_THREADS
+# in flow/config.mk don't rerun it. The kit's scripts read their settings
+# through helpers that take the name at run time, so those settings are
+# listed here, and the scripts and platform settings are stamped by content.
+# The thread count is left out because Yosys runs on one thread here.
+SYNTH_SETTINGS = +FRC_RTL_DIR +PLATFORM +LIB_FILES +ABC_CLOCK_PERIOD_IN_PS +ABC_AREA +REMOVE_ABC_BUFFERS +YOSYS_MAX_THREADS \
+  +SYNTH_SCRIPT +SYNTH_NETLIST_FILES +SYNTH_BLACKBOXES +SYNTH_HDL_FRONTEND +SYNTH_SLANG_ARGS +SYNTH_CANONICALIZE_TCL \
+  +VERILOG_DEFINES +VERILOG_INCLUDE_DIRS +VERILOG_TOP_PARAMS +ADDITIONAL_LIBS +DONT_USE_CELLS +CLKGATE_MAP_FILE \
+  +ABC_DRIVER_CELL +ABC_LOAD_IN_FF +UNSET_ABC9_BOX_CELLS
+SYNTH_KIT = $(addprefix $(FLOW_HOME)/scripts/,synth.sh synth_preamble.tcl synth_canonicalize.tcl synth_stdcells.tcl util.tcl) \
+  $(addprefix $(FRC_PLATFORM_DIR)/,config.mk cells_latch.v cells_clkgate.v)
 $(FLOW_BUILD)/stamps/1_synth: FORCE
-	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/canonical_netlist.py $(SYNTH_SETTINGS)
+	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/canonical_netlist.py $(SYNTH_KIT) $(SYNTH_SETTINGS)
 
 $(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@echo "== synthesis from $(FRC_RTL_DIR)"
@@ -53,9 +61,12 @@ $(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@grep -E "Chip area|cells$$" $(FLOW_BUILD)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt | head -2
 
 # Own stages: name, input, script, further inputs
+# A stage's stamp also covers the scripts that its script sources or runs,
+# the files that its settings name, and the thread count, because placement
+# and routing repeat exactly only at the same thread count.
 define flow_stage
 $(FLOW_BUILD)/stamps/$(1): $(2) FORCE
-	@$(STAMP) $$@ $(2) $(3) $(4) $(FLOW_INPUTS)
+	@FRC_THREADS=$(FLOW_THREADS) $(STAMP) $$@ $(2) $(3) $(4) $(FLOW_INPUTS) +FRC_THREADS
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/stamps/$(1)
 	@echo "== $(1)"
@@ -72,7 +83,7 @@ $(eval $(call flow_stage,3_scan,$(FLOW_BUILD)/2_floorplan.odb,flow/scan_replace.
 $(eval $(call flow_stage,4_pdn,$(FLOW_BUILD)/3_scan.odb,flow/pdn.tcl,))
 $(eval $(call flow_stage,5_global_place,$(FLOW_BUILD)/4_pdn.odb,flow/global_place.tcl,flow/sram_registers.tcl))
 $(eval $(call flow_stage,6_stitch,$(FLOW_BUILD)/5_global_place.odb,flow/scan_stitch.tcl,))
-$(eval $(call flow_stage,7_repair,$(FLOW_BUILD)/6_stitch.odb,flow/repair_design.tcl,flow/clock_gates.tcl flow/report_timing.tcl))
+$(eval $(call flow_stage,7_repair,$(FLOW_BUILD)/6_stitch.odb,flow/repair_design.tcl,flow/clock_gates.tcl flow/clock_clusters.tcl flow/report_timing.tcl))
 $(eval $(call flow_stage,8_detail_place,$(FLOW_BUILD)/7_repair.odb,flow/detail_place.tcl,flow/report_timing.tcl))
 
 # Checks and pictures
@@ -166,7 +177,7 @@ flow-final: $(FLOW_FINAL)/$(DESIGN_NAME).odb
 gds: $(FLOW_GDS)
 handoff: $(FLOW_HANDOFF)/$(DESIGN_NAME).lef
 
-$(eval $(call flow_stage,9_cts,$(FLOW_BUILD)/8_detail_place.odb,flow/cts.tcl,flow/clock_bands.tcl flow/report_clock.tcl flow/report_slack.tcl))
+$(eval $(call flow_stage,9_cts,$(FLOW_BUILD)/8_detail_place.odb,flow/cts.tcl,flow/clock_bands.tcl flow/clock_clusters.tcl flow/report_clock.tcl flow/report_slack.tcl))
 $(eval $(call flow_stage,10_global_route,$(FLOW_BUILD)/9_cts.odb,flow/global_route.tcl,flow/report_slack.tcl))
 $(eval $(call flow_stage,11_detail_route,$(FLOW_BUILD)/10_global_route.odb,flow/detail_route.tcl,))
 $(eval $(call flow_stage,12_routed_repair,$(FLOW_BUILD)/11_detail_route.odb,flow/routed_repair.tcl,flow/routed_extract.tcl flow/routed_fix.tcl flow/port_leaves.tcl flow/extract.tcl))
@@ -178,8 +189,12 @@ $(FLOW_FINAL)/$(DESIGN_NAME).odb: $(FLOW_BUILD)/13_finish.odb
 	@echo "wrote $@"
 
 # GDS
+# The stream script names its kit files in Python, so they are listed here.
+GDS_INPUTS = flow/gds.py $(FLOW_HOME)/util/def2stream.py $(FLOW_HOME)/util/generate_klayout_tech.py \
+  $(addprefix $(FRC_PLATFORM_DIR)/,sg13g2.lyt sg13g2.map lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef gds/sg13g2_stdcell.gds) \
+  $(FRC_SRAM_DIR)/gds/$(FRC_SRAM).gds
 $(FLOW_BUILD)/stamps/gds: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
-	@$(STAMP) $@ $(FLOW_FINAL)/$(DESIGN_NAME).def flow/gds.py
+	@$(STAMP) $@ $(FLOW_FINAL)/$(DESIGN_NAME).def $(GDS_INPUTS)
 
 $(FLOW_GDS): $(FLOW_BUILD)/stamps/gds
 	@echo "== gds"
@@ -198,8 +213,10 @@ $(FLOW_BUILD)/frc_interp_routed.png: $(FLOW_GDS) flow/picture_routed.py
 	@grep "^picture: " $(FLOW_BUILD)/logs/picture_routed.log
 
 # Hand-off views, one session a corner
+HANDOFF_INPUTS = flow/views.tcl scripts/pin_order.tcl $(FLOW_INPUTS) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC)
 $(FLOW_BUILD)/stamps/handoff: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
-	@$(STAMP) $@ $< flow/views.tcl scripts/pin_order.tcl $(FLOW_INPUTS) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC)
+	@FRC_THREADS=$(FLOW_THREADS) $(STAMP) $@ $< $(HANDOFF_INPUTS) $(FLOW_FINAL)/$(DESIGN_NAME).v \
+	  $(foreach corner,$(CORNERS),$(FLOW_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(FLOW_BUILD)/reports/6_stitch/chains.txt +FRC_THREADS
 
 $(FLOW_HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/stamps/handoff
 	@echo "== hand-off views"

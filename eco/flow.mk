@@ -54,6 +54,23 @@ $(ECO_BUILD)/stamps/synth: FORCE
 	@$(MAKE) --no-print-directory flow-synth FLOW_BUILD=$(ECO_BUILD)/synth FRC_RTL_DIR=$(ECO_RTL_DIR)
 	@$(STAMP) $@ $(ECO_SYNTH)
 
+# Stamp each step on its scripts, the scripts that they source or run, the
+# settings that they read and the thread count
+define eco_stamp
+$(ECO_BUILD)/stamps/$(1): FORCE
+	@FRC_THREADS=$(FLOW_THREADS) $(STAMP) $$@ $(2) $(FLOW_INPUTS) +FRC_THREADS
+endef
+
+$(eval $(call eco_stamp,dump,eco/eco_dump.tcl))
+$(eval $(call eco_stamp,eco_place,eco/eco_place.tcl))
+$(eval $(call eco_stamp,eco_route,eco/eco_route.tcl))
+$(eval $(call eco_stamp,eco_repair,eco/eco_rounds.tcl))
+$(eval $(call eco_stamp,finish,flow/finish.tcl))
+$(eval $(call eco_stamp,handoff,$(HANDOFF_INPUTS)))
+
+$(ECO_BUILD)/stamps/gds: FORCE
+	@$(STAMP) $@ $(GDS_INPUTS)
+
 # Stamp the base database and chain report
 $(ECO_BASE_STAMP): FORCE
 	@test -f $(ECO_BASE_ODB) || { echo "error: no base database $(ECO_BASE_ODB)"; exit 1; }
@@ -61,14 +78,14 @@ $(ECO_BASE_STAMP): FORCE
 	@$(STAMP) $@ $(ECO_BASE_ODB) $(ECO_BASE_CHAINS)
 
 # Dump the base database and the new netlist
-$(ECO_WORK)/base.dump: $(ECO_BASE_STAMP) eco/eco_dump.tcl
+$(ECO_WORK)/base.dump: $(ECO_BASE_STAMP) $(ECO_BUILD)/stamps/dump
 	@echo "== dump of the base database"
 	@mkdir -p $(ECO_WORK) $(ECO_BUILD)/logs
 	@FRC_INPUT=$(ECO_BASE_ODB) FRC_DUMP=$@.partial $(ECO_OPENROAD) eco/eco_dump.tcl > $(ECO_BUILD)/logs/dump_base.log 2>&1 || \
 	  { tail -20 $(ECO_BUILD)/logs/dump_base.log; exit 1; }
 	@mv $@.partial $@
 
-$(ECO_WORK)/patched.dump: $(ECO_BUILD)/stamps/synth eco/eco_dump.tcl
+$(ECO_WORK)/patched.dump: $(ECO_BUILD)/stamps/synth $(ECO_BUILD)/stamps/dump
 	@echo "== dump of the resynthesized netlist"
 	@mkdir -p $(ECO_WORK) $(ECO_BUILD)/logs
 	@FRC_INPUT=$(ECO_SYNTH) FRC_DUMP=$@.partial $(ECO_OPENROAD) eco/eco_dump.tcl > $(ECO_BUILD)/logs/dump_patched.log 2>&1 || \
@@ -78,7 +95,8 @@ $(ECO_WORK)/patched.dump: $(ECO_BUILD)/stamps/synth eco/eco_dump.tcl
 # Stamp the base's slow parasitics and the constraints its clock is timed with
 $(ECO_BUILD)/stamps/leaves: FORCE
 	@test -f $(ECO_BASE_SPEF) || { echo "error: no slow parasitics $(ECO_BASE_SPEF)"; exit 1; }
-	@$(STAMP) $@ $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(SDC_FILE) constraints/frc_interp_common.tcl eco/eco_leaves.tcl
+	@FRC_THREADS=$(FLOW_THREADS) $(STAMP) $@ $(ECO_BASE_ODB) $(ECO_BASE_SPEF) $(SDC_FILE) constraints/frc_interp_common.tcl \
+	  eco/eco_leaves.tcl +FRC_THREADS
 
 # Measure the base's clock leaf arrivals at the slow corner
 $(ECO_WORK)/leaves.txt: $(ECO_BUILD)/stamps/leaves
@@ -90,13 +108,12 @@ $(ECO_WORK)/leaves.txt: $(ECO_BUILD)/stamps/leaves
 	@mv $@.partial $@
 	@grep -h "^== " $(ECO_BUILD)/logs/leaves.log
 
-# Stamp the plan's settings
+# Stamp the plan's script, Liberty and settings
 $(ECO_BUILD)/stamps/plan: FORCE
-	@$(STAMP) $@ +FRC_ECO_LEAF_WINDOW
+	@$(STAMP) $@ eco/eco_netlist.py $(ECO_LIBERTY) +FRC_ECO_LEAF_WINDOW
 
 # Find the changed cones and plan the edit
-$(ECO_WORK)/plan.txt: $(ECO_WORK)/base.dump $(ECO_WORK)/patched.dump $(ECO_WORK)/leaves.txt $(ECO_BUILD)/stamps/plan \
-  eco/eco_netlist.py
+$(ECO_WORK)/plan.txt: $(ECO_WORK)/base.dump $(ECO_WORK)/patched.dump $(ECO_WORK)/leaves.txt $(ECO_BUILD)/stamps/plan
 	@echo "== changed logic"
 	@mkdir -p $(ECO_BUILD)/reports/eco
 	@python3 eco/eco_netlist.py --base $(ECO_WORK)/base.dump --patched $(ECO_WORK)/patched.dump \
@@ -108,7 +125,7 @@ $(ECO_WORK)/plan.txt: $(ECO_WORK)/base.dump $(ECO_WORK)/patched.dump $(ECO_WORK)
 	@mv $@.partial $@
 
 # Edit, place, repair and route globally
-$(ECO_BUILD)/eco_place.odb: $(ECO_WORK)/plan.txt eco/eco_place.tcl
+$(ECO_BUILD)/eco_place.odb: $(ECO_WORK)/plan.txt $(ECO_BUILD)/stamps/eco_place
 	@echo "== eco placement"
 	@FRC_INPUT=$(ECO_BASE_ODB) FRC_PLAN=$< FRC_OUTPUT=$@.partial FRC_REPORTS=$(ECO_BUILD)/reports/eco \
 	  $(ECO_OPENROAD) eco/eco_place.tcl > $(ECO_BUILD)/logs/eco_place.log 2>&1 || \
@@ -117,7 +134,7 @@ $(ECO_BUILD)/eco_place.odb: $(ECO_WORK)/plan.txt eco/eco_place.tcl
 	@grep -h "^== " $(ECO_BUILD)/logs/eco_place.log
 
 # Detailed route
-$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/eco_place.odb $(ECO_WORK)/base.dump eco/eco_route.tcl eco/eco_common.tcl
+$(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/eco_place.odb $(ECO_WORK)/base.dump $(ECO_BUILD)/stamps/eco_route
 	@echo "== eco detailed route"
 	@FRC_INPUT=$< FRC_BASE_DUMP=$(ECO_WORK)/base.dump FRC_OUTPUT=$@.partial FRC_REPORTS=$(ECO_BUILD)/reports/eco_route \
 	  $(ECO_OPENROAD) eco/eco_route.tcl > $(ECO_BUILD)/logs/eco_route.log 2>&1 || \
@@ -126,8 +143,7 @@ $(ECO_BUILD)/eco_route.odb: $(ECO_BUILD)/eco_place.odb $(ECO_WORK)/base.dump eco
 	@grep -h "^== " $(ECO_BUILD)/logs/eco_route.log
 
 # Repair rounds on extracted parasitics
-$(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/eco_route.odb $(ECO_WORK)/base.dump eco/eco_rounds.tcl eco/eco_extract.tcl \
-  eco/eco_repair.tcl eco/eco_common.tcl flow/extract.tcl
+$(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/eco_route.odb $(ECO_WORK)/base.dump $(ECO_BUILD)/stamps/eco_repair
 	@echo "== eco repair on extracted parasitics"
 	@FRC_INPUT=$< FRC_BASE_DUMP=$(ECO_WORK)/base.dump FRC_OUTPUT=$@.partial FRC_REPORTS=$(ECO_BUILD)/reports/eco_repair \
 	  FRC_OPENROAD="$(ECO_OPENROAD)" tclsh eco/eco_rounds.tcl > $(ECO_BUILD)/logs/eco_repair.log 2>&1 || \
@@ -136,7 +152,7 @@ $(ECO_BUILD)/eco_repair.odb: $(ECO_BUILD)/eco_route.odb $(ECO_WORK)/base.dump ec
 	@grep -h "^== " $(ECO_BUILD)/logs/eco_repair.log
 
 # Final database, netlists, DEF and SPEF, by the base's own last stage
-$(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_BUILD)/eco_repair.odb flow/finish.tcl
+$(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_BUILD)/eco_repair.odb $(ECO_BUILD)/stamps/finish
 	@echo "== eco final views"
 	@mkdir -p $(ECO_FINAL)
 	@FRC_INPUT=$< FRC_OUTPUT=$(ECO_BUILD)/12_finish.odb.partial FRC_REPORTS=$(ECO_BUILD)/reports/12_finish \
@@ -148,7 +164,7 @@ $(ECO_FINAL)/$(DESIGN_NAME).odb: $(ECO_BUILD)/eco_repair.odb flow/finish.tcl
 	@echo "wrote $@"
 
 # GDS
-$(ECO_FINAL)/$(DESIGN_NAME).gds: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/gds.py
+$(ECO_FINAL)/$(DESIGN_NAME).gds: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_BUILD)/stamps/gds
 	@echo "== eco gds"
 	@$(KLAYOUT) -zz -r flow/gds.py -rd in_def=$(ECO_FINAL)/$(DESIGN_NAME).def -rd out_gds=$(@:.gds=.partial.gds) \
 	  > $(ECO_BUILD)/logs/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/gds.log; exit 1; }
@@ -156,7 +172,7 @@ $(ECO_FINAL)/$(DESIGN_NAME).gds: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/gds.py
 	@grep -h "^== " $(ECO_BUILD)/logs/gds.log
 
 # Hand-off views, one session a corner
-$(ECO_HANDOFF)/$(DESIGN_NAME).lef: $(ECO_FINAL)/$(DESIGN_NAME).odb flow/views.tcl scripts/pin_order.tcl
+$(ECO_HANDOFF)/$(DESIGN_NAME).lef: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_BUILD)/stamps/handoff
 	@echo "== eco hand-off views"
 	@mkdir -p $(ECO_HANDOFF)
 	@for corner in $(CORNERS); do \

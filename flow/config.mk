@@ -146,6 +146,13 @@ export FRC_CLOCK_DELAY_STEP = 0.11
 export FRC_CLOCK_BAND_REACH = 400
 export FRC_CLOCK_ROOT_BUFFER = sg13g2_buf_16
 export FRC_CLOCK_GATE_CELL = sg13g2_slgcp_1
+# Largest load in fF that each cell drives to 120 ps at the slow corner from
+# a 0.1 ns input, which leaves 30 ps of the limit for the routed wire. A gate
+# copy above its own limit drives its registers through leaf buffers, each
+# the first whose limit covers its load, over clusters of the leaf span.
+export FRC_CLOCK_GATE_LEAF_LOADS = sg13g2_slgcp_1 16 sg13g2_buf_2 33 sg13g2_buf_4 62 sg13g2_buf_8 130
+export FRC_CLOCK_GATE_LEAF_SPAN = 60
+export FRC_CLOCK_GATE_DRIVER_LEAVES = 9
 export FRC_CLOCK_MAX_WIRE = 1000
 export FRC_CLOCK_LEAF_SPAN = 200
 export FRC_CLOCK_LEAF_BUFFER = sg13g2_buf_4

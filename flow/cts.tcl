@@ -28,9 +28,113 @@ foreach instance [$block getInsts] {
 }
 puts "Disconnected [llength $macros] SRAM clock pins"
 
+# Give each clock gate its own leaf buffers
+# A gate copy drives its registers without a tree from the builder. Its
+# registers are cut into leaf clusters, and a gate with one cluster whose
+# load lies within its own cell's limit drives it directly. Every other
+# cluster gets a buffer at its centre, first the smallest and then the
+# smallest whose limit covers the load on the placement estimate.
+source flow/clock_clusters.tcl
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set scene [sta::find_scene slow]
+set leaf_limits $::env(FRC_CLOCK_GATE_LEAF_LOADS)
+set leaf_cells [lsearch -all -inline -glob [dict keys $leaf_limits] sg13g2_buf*]
+set leaf_span [expr {int($::env(FRC_CLOCK_GATE_LEAF_SPAN) * $dbu)}]
+set gate_nets {}
+set leaf_buffers {}
+set buffered_gates {}
+set direct 0
+foreach gate [get_cells -filter "ref_name == $::env(FRC_CLOCK_GATE_CELL)"] {
+    set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+    lappend gate_nets [get_full_name $net]
+    set points {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend points [list [get_full_name $pin] $x $y]
+    }
+    set clusters [split_registers $points $leaf_span 1 $::env(FRC_CLOCK_MAX_FANOUT)]
+    if {[llength $clusters] == 1
+        && [$net capacitance $scene max] * 1e15 <= [dict get $leaf_limits $::env(FRC_CLOCK_GATE_CELL)]} {
+        incr direct
+        continue
+    }
+    lappend buffered_gates [list $net [llength $clusters]]
+    foreach cluster $clusters {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / double([llength $cluster]) / $dbu}]
+        set index [expr {[llength $leaf_buffers] + 1}]
+        set loads [get_pins [lmap point $cluster {lindex $point 0}]]
+        insert_buffer -buffer_cell [lindex $leaf_cells 0] -load_pins $loads -location [list $x $y] \
+            -buffer_name clock_gate_leaf_$index -net_name clock_gate_leaf_net_$index
+        set leaf_net [get_nets -of_objects [lindex $loads 0]]
+        set buffer [get_cells -of_objects [get_pins -of_objects $leaf_net -filter "direction == output"]]
+        lappend gate_nets [get_full_name $leaf_net]
+        lappend leaf_buffers [list [get_full_name $buffer] $leaf_net]
+    }
+}
+
+# Size each leaf buffer to its load
+estimate_parasitics -placement
+set sizes {}
+foreach entry $leaf_buffers {
+    lassign $entry name net
+    set load [expr {[$net capacitance $scene max] * 1e15}]
+    set cell [lindex $leaf_cells end]
+    foreach candidate $leaf_cells {
+        if {$load <= [dict get $leaf_limits $candidate]} {
+            set cell $candidate
+            break
+        }
+    }
+    if {$cell ne [lindex $leaf_cells 0]} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$cell] 0]
+    }
+    dict incr sizes $cell
+}
+
+# Give a gate whose leaf buffers lie far apart a driver beside it
+# A copy whose registers span a macro row drives leaf buffers on both sides
+# of it, and its own slew would then reach 1 ns. A gate with the given
+# number of leaves or more gets one too, so that its registers lie as many
+# levels below it as those of the far copies.
+estimate_parasitics -placement
+set drivers 0
+foreach entry $buffered_gates {
+    lassign $entry net leaves
+    set load [expr {[$net capacitance $scene max] * 1e15}]
+    if {$load <= [dict get $leaf_limits $::env(FRC_CLOCK_GATE_CELL)] && $leaves < $::env(FRC_CLOCK_GATE_DRIVER_LEAVES)} {
+        continue
+    }
+    set cell [lindex $leaf_cells end]
+    foreach candidate $leaf_cells {
+        if {$load <= [dict get $leaf_limits $candidate]} {
+            set cell $candidate
+            break
+        }
+    }
+    set gate [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    incr drivers
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_gate_driver_$drivers -net_name clock_gate_driver_net_$drivers
+    lappend gate_nets [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+    dict incr sizes "driver $cell"
+}
+detailed_placement
+unset_propagated_clock [all_clocks]
+puts "Clock gates: $direct drive their registers, the others [llength $leaf_buffers] leaf buffers and $drivers drivers ($sizes)"
+
+# Keep the builder off the gated nets
+set_cts_config -skip_nets [join $gate_nets " "]
+
 # Build the tree
 # Clock gates are balanced with the registers by the builder's own gate tree,
-# whose clusters are kept small so that no gate leaf spans a channel.
+# whose clusters are kept small so that no gate leaf spans a channel. The
+# builder's dummy loads are left out: they balanced the gated subtrees that
+# it no longer builds, and cost 0.7 mW.
 clock_tree_synthesis -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -38,14 +142,13 @@ clock_tree_synthesis -sink_clustering_enable \
     -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -buf_list $::env(CTS_BUF_LIST) -sink_clustering_buffer $::env(FRC_CLOCK_SINK_BUFFER) \
-    -root_buf $::env(CTS_ROOT_BUF) -apply_ndr none
+    -root_buf $::env(CTS_ROOT_BUF) -apply_ndr none -dont_use_dummy_load
 
 # Place the root buffer on the first row above the clock pin
 # The port's driver then sees a stub, and the root drives the trunk up to
 # the top buffer at the centre of the tree. It is added after the tree is
 # built, since the builder moves each clock gate to its sinks only when the
 # port net reaches the gates directly.
-set dbu [$block getDbUnitsPerMicron]
 set port [$block findBTerm clk_core]
 set port_net [$port getNet]
 set root_master [[ord::get_db] findMaster $::env(FRC_CLOCK_ROOT_BUFFER)]
@@ -213,7 +316,7 @@ repair_clock_nets -max_wire_length $::env(FRC_CLOCK_MAX_WIRE)
 # micrometres to scattered registers on the signal layers. Each register
 # that far from its driver gets a buffer of its own beside it, which keeps
 # its slew within the limit.
-set trunk_cells [concat $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF) $::env(FRC_CLOCK_SINK_BUFFER) $::env(FRC_CLOCK_ROOT_BUFFER) $::env(FRC_CLOCK_GATE_CELL)]
+set trunk_cells [concat $::env(CTS_BUF_LIST) $::env(CTS_ROOT_BUF) $::env(FRC_CLOCK_SINK_BUFFER) $::env(FRC_CLOCK_ROOT_BUFFER) [dict keys $leaf_limits]]
 set span [expr {$::env(FRC_CLOCK_LEAF_SPAN) * $dbu}]
 set outliers {}
 foreach net [$block getNets] {
