@@ -150,7 +150,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
 
     make ci
 
-`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 8 minutes (470 s, commit 5f6f1b8). It runs:
+`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 8 minutes (452 s, commit d1073d0). It runs:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on both
   configurations, `signoff/frc_interp.toml` and `signoff/frc_interp_eco.toml`
