@@ -41,10 +41,11 @@ The flow on main after release 1.1 is not released. Its clock stage gives
 every clock gate copy its own leaf buffers and keeps the tree builder off
 the gated nets (runs T1 to T10 in `runs/runs.rst`), and its stage stamps
 also cover the thread count, kit files, sourced scripts and the late
-change's steps. That clock stage has been judged at global route only: in
-run T7 it gave 0.503 ns of skew and an estimated 48.9 mW against S7's
-0.540 ns and 56.9 mW on the same footing. No routed build or sign-off run
-of it exists yet, so every figure in the table below is release 1.1's.
+change's steps. Built through the final stage (run T7 at d1073d0), it gave 0.592 ns of
+skew, the latest register at 1.922 ns, 135 ps of slow clock pin slew and
+48.2 mW against S7's 0.666 ns, 2.199 ns, 157 ps and 56.1 mW, on the flow's
+own extraction. No sign-off run of it exists yet, so every figure in the
+table below is release 1.1's.
 
 Release 1.1 rebuilds the clock tree at its cause. In release 1.0.1 (run S5)
 the window fill's gates each clocked 64 to 72 registers spread on both
@@ -124,13 +125,13 @@ Open:
 - release 1.1 spends 56.1 mW at the specification's workload against
   S5's 45.8 mW, 25.5 mW of it clock power (`runs/runs.rst`, W0, splits it
   by cell class). The clock stage on main removes the builder's subtrees
-  below the gates (T7: 3,951 clock cells against 5,405, 48.9 mW estimated
-  at global route). Fewer, larger gate copies with sg13g2_buf_4 leaves
+  below the gates (T7: 3,951 clock cells against 5,405, 48.2 mW after
+  routing, not signed off). Fewer, larger gate copies with sg13g2_buf_4 leaves
   reach 43.2 mW (T8) but raise the skew to 0.620 ns at global route.
   Release 1.2 (power at most 45.8 mW with release 1.1's skew, a power goal
   in both sign-off configurations, the before-and-after table, the late
   change on the new base with its cell goal, and one clean `make signoff`)
-  is not done: no try has been routed in detail yet;
+  is not done: only T7 has been routed, and no try has been signed off;
 - the late change keeps the base's skew (0.668 ns against 0.666 ns) but
   not the plan's 0.4 ns, since the base misses it. Its new registers take
   leaves 0.02 to 0.15 ns from the base mean, up to 443 um away;
