@@ -177,8 +177,8 @@ flow-final: $(FLOW_FINAL)/$(DESIGN_NAME).odb
 gds: $(FLOW_GDS)
 handoff: $(FLOW_HANDOFF)/$(DESIGN_NAME).lef
 
-$(eval $(call flow_stage,9_cts,$(FLOW_BUILD)/8_detail_place.odb,flow/cts.tcl,flow/clock_bands.tcl flow/clock_clusters.tcl flow/report_clock.tcl flow/report_slack.tcl))
-$(eval $(call flow_stage,10_global_route,$(FLOW_BUILD)/9_cts.odb,flow/global_route.tcl,flow/report_slack.tcl))
+$(eval $(call flow_stage,9_cts,$(FLOW_BUILD)/8_detail_place.odb,flow/cts.tcl,flow/clock_bands.tcl flow/clock_clusters.tcl flow/clock_gate_balance.tcl flow/report_clock.tcl flow/report_slack.tcl))
+$(eval $(call flow_stage,10_global_route,$(FLOW_BUILD)/9_cts.odb,flow/global_route.tcl,flow/clock_bands.tcl flow/clock_gate_balance.tcl flow/report_slack.tcl))
 $(eval $(call flow_stage,11_detail_route,$(FLOW_BUILD)/10_global_route.odb,flow/detail_route.tcl,))
 $(eval $(call flow_stage,12_routed_repair,$(FLOW_BUILD)/11_detail_route.odb,flow/routed_repair.tcl,flow/routed_extract.tcl flow/routed_fix.tcl flow/port_leaves.tcl flow/extract.tcl))
 $(eval $(call flow_stage,13_finish,$(FLOW_BUILD)/12_routed_repair.odb,flow/finish.tcl,flow/extract.tcl flow/report_clock.tcl flow/report_slack.tcl))

@@ -100,12 +100,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # nets. The rows along the SRAM edges are nearly full, so legalisation
 # moves the ties of the macro pins up to 39 um further.
 export FRC_TIE_REACH = 30
-# A clock gate is cloned until each copy clocks one leaf cluster of the
-# tree: at most eight registers within the leaf diameter, and no fewer
-# than four
-export FRC_CLOCK_GATE_SPAN = 60
-export FRC_CLOCK_GATE_MIN_REGISTERS = 4
-export FRC_CLOCK_GATE_MAX_REGISTERS = 8
+# A clock gate is cloned until each copy clocks at most 24 registers
+# within 120 um, and no fewer than eight, which its own leaf buffers then
+# serve. Copies of one leaf cluster each (eight registers within 60 um)
+# gave 944 copies whose clock pins toggle on every cycle; these give 403,
+# 1.4 mW less at the specification's workload (run T8).
+export FRC_CLOCK_GATE_SPAN = 120
+export FRC_CLOCK_GATE_MIN_REGISTERS = 8
+export FRC_CLOCK_GATE_MAX_REGISTERS = 24
 # Nets between channels run round the macros, so long wires are buffered
 # from placement on. The SRAM input pins allow 0.6 ns of slew at the slow
 # corner, the tightest limit in the design, and 0.1 ns is left for the wire
@@ -123,7 +125,9 @@ export FRC_SLACK_TARGET = -0.38
 # between copies of its buffer. A tree load whose net would run more than
 # the detour limit round a macro column moves to a net within reach in its
 # own band. The tree's levels are sg13g2_buf_16 up to 600 um apart, so that short
-# levels need no buffer, and its leaves sg13g2_buf_8. Gates go in clusters
+# levels need no buffer, and its register leaves sg13g2_buf_4, which drive
+# eight registers within 60 um to the slew limit and toggle on every cycle
+# (3.1 mW less than sg13g2_buf_8, run T8). Gates go in clusters
 # of up to eight. Branches longer than the wire limit, which lies above the
 # 820 um from the root to the top buffer, are buffered after the tree is
 # built. The tree nets are estimated with the wire values fitted in the
@@ -140,7 +144,7 @@ export CTS_GATE_CLUSTER_DIAMETER = 150
 export CTS_BUF_DISTANCE = 600
 export CTS_BUF_LIST = sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
-export FRC_CLOCK_SINK_BUFFER = sg13g2_buf_8
+export FRC_CLOCK_SINK_BUFFER = sg13g2_buf_4
 export FRC_CLOCK_BAND_DETOUR = 150
 export FRC_CLOCK_DELAY_STEP = 0.11
 export FRC_CLOCK_BAND_REACH = 400
@@ -161,6 +165,23 @@ export FRC_CLOCK_WIRE_RC = 0.83 0.18
 export FRC_CLOCK_NDR_SPACING = 2
 export FRC_CLOCK_NDR_LEVELS = 0
 export FRC_CLOCK_MAX_FANOUT = 8
+# Once the tree is built, each leaf (a gate copy, or a buffer that drives
+# registers alone) whose registers' mean arrival lies more than the
+# tolerance from the register mean moves to a tree net within reach that
+# brings it nearer by the gain; a late gate that finds none gets the cells
+# below it one size up, and a leaf early by the delay threshold in the last
+# round a delay buffer in front (flow/clock_gate_balance.tcl). The buffers
+# that drive gates take at least the gate tree's leaf cell, since the
+# builder's sink buffer is sized for the register clusters (run T14).
+export FRC_CLOCK_GATE_BALANCE_TOLERANCE = 0.05
+export FRC_CLOCK_GATE_BALANCE_GAIN = 0.03
+export FRC_CLOCK_GATE_BALANCE_REACH = 200
+export FRC_CLOCK_GATE_BALANCE_ROUNDS = 3
+export FRC_CLOCK_GATE_BALANCE_DELAY = 0.08
+export FRC_CLOCK_GATE_DELAY_CELL = sg13g2_buf_1
+export FRC_CLOCK_GATE_TREE_LEAF = sg13g2_buf_8
+# The global route stage repeats the moves on its own parasitics.
+export FRC_CLOCK_ROUTE_BALANCE_ROUNDS = 2
 # The SRAM clock pins are left off the register tree and fed from a tree net
 # that reaches them this much ahead of the register mean at the slow corner,
 # because the macros' input hold is about 1 ns there.

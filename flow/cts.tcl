@@ -469,6 +469,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# Balance each clock leaf's registers against the register mean
+source flow/clock_gate_balance.tcl
+set ::clock_balance_parasitics placement
+set ::clock_balance_delays 1
+set ::clock_balance_sizing 1
+set ::clock_balance_remove 1
+size_gate_tree_leaves
+balance_clock_leaves $::env(FRC_CLOCK_GATE_BALANCE_ROUNDS)
+
 # Measure the late register arrival at the slow corner
 set late {}
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {

@@ -61,6 +61,22 @@ foreach instance [$block getInsts] {
 tee -variable route_messages [list global_route -congestion_iterations $::env(FRC_CONGESTION_ITERATIONS) \
     -allow_congestion -verbose -congestion_report_file $::env(FRC_REPORTS)/congestion.rpt]
 
+# Balance the clock leaves again on global-route parasitics
+# The tree stage balanced them on its estimate, but the routed tree nets
+# round the macro columns arrive up to 0.2 ns later (run T15). No delay
+# buffer is added here. The edits leave the estimator with nets marked
+# invalid, which a placement estimate clears (repair_design stops on
+# EST-0104 otherwise), and the global-route estimate is then made again.
+estimate_parasitics -global_routing
+source flow/clock_bands.tcl
+source flow/clock_gate_balance.tcl
+set ::clock_balance_parasitics global_routing
+set ::clock_balance_delays 0
+set ::clock_balance_sizing 1
+set ::clock_balance_remove 1
+balance_clock_leaves $::env(FRC_CLOCK_ROUTE_BALANCE_ROUNDS)
+estimate_parasitics -placement
+
 # Repair with global-route parasitics
 # Placement parasitics miss the long nets from the middle into the engine
 # channels, so slew, setup and hold are repaired again here. Each repair is
