@@ -736,11 +736,12 @@ element                             placement and purpose
 ==================================  ===========================================================
 root buffer (sg13g2_buf_16)         first row above the ``clk_core`` pin, so that the port drives a stub
 trunk to the top buffer             north from the root along the stack's east edge, to the tree's top buffer near the registers' centre (about 1,080, 650 um)
-clock gates                         each RTL gate is cloned in the placement repair until every copy clocks at most eight registers within 60 um and no fewer than four, one copy per leaf cluster (84 gates give 1,028)
+clock gates                         each RTL gate is cloned in the placement repair until every copy clocks at most 24 registers within 120 um and no fewer than eight (84 gates give 487)
+below the gates                     each copy drives its registers through its own leaf buffers, one on each cluster of up to eight registers within 60 um, the smallest of sg13g2_buf_2, sg13g2_buf_4 and sg13g2_buf_8 that drives its load to 120 ps; a copy whose leaves lie apart or number nine or more drives them through a driver buffer beside it; the tool builds nothing below a gate
 upper levels                        the tool's H-tree over the register clusters and over gate clusters of eight within 150 um, sg13g2_buf_16 at most 600 um apart, so that short levels need no buffer
-gated and ungated branches          balanced by the tool, which delays the ungated register tree to the gated branches' latency with a chain of sg13g2_buf_16 at the root
+gated and ungated branches          balanced by the tool at the gates' clock pins, which delays the ungated register tree with a chain of sg13g2_buf_16 at the root; then every leaf (a gate copy, or a buffer that drives registers alone) whose registers' mean arrival lies more than 0.05 ns from the register mean moves to a tree net within 200 um of its own band that brings it nearer, in three rounds on the tree's estimate and two more on global-route parasitics; a late gate that finds none gets the buffers below it one size up, an early leaf an sg13g2_buf_1 in front
 loads across a macro column         a tree load whose net would run more than 150 um round a column moves to a tree net of its own band within 400 um whose arrival matches within 50 ps, or to an earlier one through sg13g2_buf_16 of 0.11 ns each
-leaves                              eight registers at most within 60 um, the Liberty fanout limit, driven by sg13g2_buf_8
+leaves                              eight registers at most within 60 um, the Liberty fanout limit, driven by sg13g2_buf_4; the tree's leaves that drive gates, whose clusters span up to 150 um, by sg13g2_buf_8
 far registers                       a register more than 200 um from its tree net's driver gets an sg13g2_buf_4 of its own beside it
 crowded tree nets                   a tree buffer left with more than eight loads gets a copy beside it on its own input net, and the loads are shared between the two in runs along the net
 SRAM clock pins                     each fed by its own sg13g2_buf_8 from an ungated tree net, chosen so that the pin leads the register mean by 0.5 ns at the slow corner

@@ -533,12 +533,18 @@ proc nearest_point {tap x y} {
 
 # Pick the tap whose arrival, with the buffer and its wire to the pin, meets the target
 # The wire is taken as 0.15 ns a millimetre, and a shorter one wins a tie.
-# Taps farther than a branch may run unbuffered are left out.
+# A wire to another band of the pin's macro column counts with the detour
+# that it runs round the column: taken as straight, u_vector_row_0's pin
+# was fed from a band 790 um round the stack and reached 0.65 ns of slew
+# against the macro's 0.6 ns limit (run T17 routed). Taps farther than a
+# branch may run unbuffered are left out.
 proc pick_tap {taps x y target buffer_delay} {
     set best {}
     set best_cost inf
     foreach tap $taps {
-        set distance [lindex [nearest_point $tap $x $y] 0]
+        lassign [nearest_point $tap $x $y] distance point
+        set distance [expr {$distance + [band_detour [lindex $point 0] [lindex $point 1] $x $y] \
+                                / double([[ord::get_db_block] getDbUnitsPerMicron])}]
         if {$distance > $::env(FRC_CLOCK_MAX_WIRE)} {
             continue
         }

@@ -25,6 +25,13 @@ sdc = ["constraints/frc_interp_shift.sdc"]
 mode = "func"
 workload = "test=workload,seed=1"
 
+# Power at the specification's workload: 43.2 mW (run C12,
+# scripts/clock_power.tcl) plus 2%, so that a later change cannot give back
+# the clock power recovered in release 1.2 unseen.
+[[goal]]
+figure = "power_mw"
+max = 44.1
+
 # Scan, stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

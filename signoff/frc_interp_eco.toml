@@ -33,19 +33,26 @@ except = [
 reason = "the occlusion rule adds twelve registers, each on an existing leaf of its own clock that has room: the neighbour choice, the two label bits, one bit of the nearer disparity, and the label bits of the checked word, the stage registers and the finished vector, which the base folds to 0; the checked word holds by a data enable, so no register changes its clock"
 
 # Cells added, moved or resized: at most 1% of the base's instances, fill
-# left out, rounded down. The final base of this flow has 41,517 (41,509
-# standard cells and 8 macros, run K11c2), so 415.
+# left out, rounded down. The final base of this flow has 39,476 (39,468
+# standard cells and 8 macros, run C12), so 394.
 [[goal]]
 figure = "cells_added"
-max = 415
+max = 394
 
 [[goal]]
 figure = "cells_moved"
-max = 415
+max = 394
 
 [[goal]]
 figure = "cells_resized"
-max = 415
+max = 394
+
+# Power at the specification's workload: the base's 43.2 mW (run C12,
+# scripts/clock_power.tcl) plus 2%, so that a later change cannot give back
+# the clock power recovered in release 1.2 unseen.
+[[goal]]
+figure = "power_mw"
+max = 44.1
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
