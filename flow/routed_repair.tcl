@@ -3,8 +3,8 @@
 # Each round extracts the routed database in one session and repairs it on
 # those parasitics in another, because extraction leaves the router's patches
 # out of a database written after it. The rounds stop once both corners meet
-# setup and hold, or when a round gains less than it should, and the best
-# database is kept.
+# setup and hold, when a round that improves on the best gains less than it
+# should, or after the last round, and the best database is kept.
 file mkdir $::env(FRC_REPORTS)
 set openroad [list openroad -threads $::env(FRC_THREADS) -exit -no_init]
 set current $::env(FRC_INPUT)
@@ -63,8 +63,11 @@ for {set round 0} {$round <= $::env(FRC_ROUTED_ROUNDS)} {incr round} {
         set best $current
         set best_score $score
     } else {
-        puts "== round $round made timing worse, keeping the round before"
-        break
+        # A round that trades one miss for another goes on to the next
+        # round from its own database: in S8 the first round mended hold
+        # (-0.054 to +0.030 ns) and cost setup 0.117 ns, and stopping there
+        # kept the hold miss. The best round is kept at the end.
+        puts "== round $round made timing worse than the best round so far, repairing on from it"
     }
     if {$setup >= $::env(FRC_ROUTED_SETUP_TARGET) && $hold >= 0 && $far == 0} {
         break
