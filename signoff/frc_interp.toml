@@ -25,12 +25,13 @@ sdc = ["constraints/frc_interp_shift.sdc"]
 mode = "func"
 workload = "test=workload,seed=1"
 
-# Power at the specification's workload: 43.2 mW (run C12,
-# scripts/clock_power.tcl) plus 2%, so that a later change cannot give back
-# the clock power recovered in release 1.2 unseen.
+# Power at the specification's workload: S8's 43.14 mW (the base's
+# sign-off workload and parasitics, scripts/clock_power.tcl) plus 2%, so
+# that a later change cannot give back the clock power recovered for
+# release 1.2 unseen. C12's estimate had set it to 44.1 mW for S8.
 [[goal]]
 figure = "power_mw"
-max = 44.1
+max = 44.0
 
 # Scan, stitched after placement
 [[inserted]]
