@@ -34,18 +34,40 @@ gave **SIGNOFF PASS frc_interp** (29 checks passed, 5 not applicable) and **SIGN
 The project's own checks passed on both revisions. `signoff run --release` on that build then gave **SIGNOFF PASS frc_interp** (30 passed, 4 not applicable) and **SIGNOFF PASS frc_interp-eco** (31 passed, 3 not applicable), so the release bars leave nothing open. The figures
 below, `runs/signoff.csv`, the timing summaries
 (`runs/timing_summary_base.rst`, `runs/timing_summary_eco.rst`), the
-integration notes and the plan's size and clocking figures come from S7.
+integration notes and the plan's size figures come from S7.
 The commit that adds this section only records them.
 
-The flow on main after release 1.1 is not released. Its clock stage gives
-every clock gate copy its own leaf buffers and keeps the tree builder off
-the gated nets (runs T1 to T10 in `runs/runs.rst`), and its stage stamps
-also cover the thread count, kit files, sourced scripts and the late
-change's steps. Built through the final stage (run T7 at d1073d0), it gave 0.592 ns of
-skew, the latest register at 1.922 ns, 135 ps of slow clock pin slew and
-48.2 mW against S7's 0.666 ns, 2.199 ns, 157 ps and 56.1 mW, on the flow's
-own extraction. No sign-off run of it exists yet, so every figure in the
-table below is release 1.1's.
+The flow on main after release 1.1 is not released. Release 1.2 (clock
+power recovery) has one candidate run, S8: `make -j2 -k signoff
+FLOW_THREADS=8` from a fresh clone of 11ddd32 into an empty build folder.
+Its base gave **SIGNOFF FAIL frc_interp** (28 passed; failed: slack), on a
+slow-corner hold miss of -0.054 ns into `u_disparity_window_0.u_macro`
+that the routed repair had mended in its first round and then dropped,
+since it stopped at the first round that scored worse. e6419a1 fixes that
+policy; C13, a byte-identical build of S8 through detailed routing taken
+on with it, ended at +0.151 / +0.030 ns and its base `signoff run`
+(without `--record`) is in `runs/runs.rst`. The late change on S8's base
+placed 407 cells against a goal of 392 (1% of S8's 39,280 instances), so
+it cannot pass on that base as it stands. Main's clock stage (runs T11 to
+T17, C12, S8, C13 in `runs/runs.rst`):
+
+| release 1.2 target | limit | S8 (11ddd32), base | met |
+|---|---|---|---|
+| power at the specification's workload | at most 45.8 mW | 43.14 mW, 12.80 mW of it clock (sign-off `power_mw`, `clock_power_mw`) | yes |
+| global skew, `clk_core`, slow, extracted | at most 0.666 ns (plan: 0.4 ns) | 0.654 ns (final clock report; sign-off clocks passed) | release 1.1's yes, plan's no |
+| latest insertion | at most 2.199 ns (plan: 2.0 ns) | 2.048 ns, min 1.394, mean 1.670 | release 1.1's yes, plan's no |
+| clock pin slew, slow | at most 150 ps | 138 ps | yes |
+| port registers from the mean | at most 0.35 ns | 0.189 ns (`fill_data`) | yes |
+| SRAM clock lead on the register mean | 0.5 ns, or what the macros' input hold needs | 0.381 to 0.615 ns; `u_disparity_window_0` (0.381 ns) carries S8's hold miss, so 0.381 ns is not enough there without hold buffers | no |
+| hold buffers | at most S7's 942 | 994 (878 clock stage, 116 global route, 0 routed repair) | no |
+| routed repair setup margin | 50 ps kept | +0.059 ns, but hold -0.054 ns (S8); +0.151 / +0.030 ns in C13 | S8 no, C13 yes |
+| power goal in both configurations | release figure plus 2% | `power_mw` at most 44.0 mW (S8's 43.14 mW plus 2%, 7b22483); S8 itself ran with 44.1 mW from C12's estimate | in place |
+| late change cell goal | 1% of the new base | 392 (7b22483); S8's late change placed 407 | no |
+
+The clocking table of `doc/plan.rst` describes main's clock stage; the
+plan's planned size table and `doc/integration.rst` still give release
+1.1's figures (S7), which stay the hand-off figures until release 1.2 is
+declared.
 
 Release 1.1 rebuilds the clock tree at its cause. In release 1.0.1 (run S5)
 the window fill's gates each clocked 64 to 72 registers spread on both
@@ -101,6 +123,14 @@ Closed:
   commands and picture (`runs/runs.rst`, K0), and a tree that follows the
   floorplan: skew 0.666 ns against S5's 1.491 ns and the latest register
   at 2.199 ns against 3.364 ns, with 942 hold buffers against 1,243;
+- the clock power breakdown by cell class for S5, S7 and S8
+  (`scripts/clock_power.tcl`, which gives sign-off's `power_mw` and
+  `clock_power_mw` to the last digit on all three), and a clock stage that
+  takes 12.7 mW of clock power off release 1.1 at equal skew (S8, signed
+  off in every check but slack);
+- stage stamps that cover each stage's settings, files and thread count;
+  S8 and C13 match byte for byte from synthesis through detailed routing,
+  which reaches zero at its 8th of 64 iterations;
 - tie cells shared by proximity up to the fanout limit;
 - the specification of both revisions, the interface, the review table,
   and the reference model with a rule switch.
@@ -123,15 +153,30 @@ Open:
   to move to, and one of them carries the latest register (K11c2's
   extracted table);
 - release 1.1 spends 56.1 mW at the specification's workload against
-  S5's 45.8 mW, 25.5 mW of it clock power (`runs/runs.rst`, W0, splits it
-  by cell class). The clock stage on main removes the builder's subtrees
-  below the gates (T7: 3,951 clock cells against 5,405, 48.2 mW after
-  routing, not signed off). Fewer, larger gate copies with sg13g2_buf_4 leaves
-  reach 43.2 mW (T8) but raise the skew to 0.620 ns at global route.
-  Release 1.2 (power at most 45.8 mW with release 1.1's skew, a power goal
-  in both sign-off configurations, the before-and-after table, the late
-  change on the new base with its cell goal, and one clean `make signoff`)
-  is not done: only T7 has been routed, and no try has been signed off;
+  S5's 45.8 mW. Main's clock stage takes it to 43.14 mW (S8, 12.80 mW
+  clock power against 25.51 mW) with 0.654 ns of skew, but release 1.2 is
+  not declared: S8's base failed sign-off on hold (-0.054 ns, fixed in the
+  flow by e6419a1 and shown in C13, not yet in a clean `make signoff`),
+  and the late change does not fit 1% of the smaller base (407 cells
+  placed against 392). The late change's plan alone adds 359 cells and
+  its nets need 39 buffers for the fanout and slew limits, so the change
+  itself has to shrink, or the goal has to be read against another count;
+  neither is done. The next release run is one clean `make -j2 -k signoff`
+  of a commit that fixes the late change, with the two-build digest table
+  and `signoff run --release` on that build;
+- hold buffers: 994 in S8 against S7's 942, from one attempt only (the
+  tree's balance), where three different attempts are due before this is
+  listed as a miss. The balance moves whole leaves by up to 0.3 ns, so
+  registers that talk to each other land on leaves further apart in
+  arrival, and the clock stage's hold repair needs 137 more buffers than
+  S7's; the cause was not read path by path;
+- the SRAM clock leads of `u_disparity_window_0` (0.381 ns) and
+  `u_motion_window_0` (0.409 ns) lie under 0.5 ns in S8, and the first
+  carries S8's hold miss. What lead the macros' input hold needs was not
+  worked out as a figure;
+- the flow's own limit report counts antenna diodes as loads and shows a
+  clock net of eight leaf buffers and two diodes as a fanout violation,
+  which sign-off leaves out (`signoff help closing`, electrical);
 - the late change keeps the base's skew (0.668 ns against 0.666 ns) but
   not the plan's 0.4 ns, since the base misses it. Its new registers take
   leaves 0.02 to 0.15 ns from the base mean, up to 443 um away;
