@@ -47,8 +47,10 @@ since it stopped at the first round that scored worse. e6419a1 fixes that
 policy; C13, a byte-identical build of S8 through detailed routing taken
 on with it, ended at +0.151 / +0.030 ns and its base `signoff run`
 (without `--record`) is in `runs/runs.rst`. The late change on S8's base
-placed 407 cells against a goal of 392 (1% of S8's 39,280 instances), so
-it cannot pass on that base as it stands. Main's clock stage (runs T11 to
+placed 407 cells against the goal of 394 that S8 ran with (392 is 1% of
+S8's 39,280 instances) and gave **SIGNOFF FAIL frc_interp-eco** (28
+passed; failed: slack, goals: hold -0.043 ns on the failing base, 407
+cells added), so it cannot pass on this base as it stands. Main's clock stage (runs T11 to
 T17, C12, S8, C13 in `runs/runs.rst`):
 
 | release 1.2 target | limit | S8 (11ddd32), base | met |
@@ -196,7 +198,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
 
     make ci
 
-`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 8 minutes (452 s, commit d1073d0). It runs:
+`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 10 minutes (597 s, commit 716156d, beside two flow runs on the same machine). It runs:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on both
   configurations, `signoff/frc_interp.toml` and `signoff/frc_interp_eco.toml`
