@@ -45,8 +45,10 @@ slow-corner hold miss of -0.054 ns into `u_disparity_window_0.u_macro`
 that the routed repair had mended in its first round and then dropped,
 since it stopped at the first round that scored worse. e6419a1 fixes that
 policy; C13, a byte-identical build of S8 through detailed routing taken
-on with it, ended at +0.151 / +0.030 ns and its base `signoff run`
-(without `--record`) is in `runs/runs.rst`. The late change on S8's base
+on with it, ended at +0.151 / +0.030 ns, and its base `signoff run`
+(without `--record`) passed 29 checks and failed only `record`, which
+compared it with release 1.1's `runs/signoff.csv`; slack passed at every
+corner (+0.151 / +0.030 ns) at 43.16 mW. The late change on S8's base
 placed 407 cells against the goal of 394 that S8 ran with (392 is 1% of
 S8's 39,280 instances) and gave **SIGNOFF FAIL frc_interp-eco** (28
 passed; failed: slack, goals: hold -0.043 ns on the failing base, 407
