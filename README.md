@@ -152,7 +152,9 @@ Open:
   cloning, stronger and longer levels, a subtree per macro band, moving
   loads across the column, moving branch buffers, a skew trim) are the
   attempts made. The floor of the latest insertion on this outline is
-  about 0.9 ns, so the 2.0 ns target is reachable in principle;
+  about 0.9 ns, so the 2.0 ns target is reachable in principle. These are
+  release 1.1's figures; main's clock stage gives 0.654 ns, 2.048 ns and
+  138 ps in S8, still above the plan's 0.4 ns and 2.0 ns;
 - seven tree loads that cross a macro column find no net in their band
   to move to, and one of them carries the latest register (K11c2's
   extracted table);
@@ -180,7 +182,7 @@ Open:
   worked out as a figure;
 - the flow's own limit report counts antenna diodes as loads and shows a
   clock net of eight leaf buffers and two diodes as a fanout violation,
-  which sign-off leaves out (`signoff help closing`, electrical);
+  which sign-off leaves out (`signoff help timing`, electrical);
 - the late change keeps the base's skew (0.668 ns against 0.666 ns) but
   not the plan's 0.4 ns, since the base misses it. Its new registers take
   leaves 0.02 to 0.15 ns from the base mean, up to 443 um away;
