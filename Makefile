@@ -42,11 +42,11 @@ flow-detail: $(FLOW_BUILD)/8_detail_place.odb
 SYNTH_SETTINGS = +FRC_RTL_DIR +PLATFORM +LIB_FILES +ABC_CLOCK_PERIOD_IN_PS +ABC_AREA +REMOVE_ABC_BUFFERS +YOSYS_MAX_THREADS \
   +SYNTH_SCRIPT +SYNTH_NETLIST_FILES +SYNTH_BLACKBOXES +SYNTH_HDL_FRONTEND +SYNTH_SLANG_ARGS +SYNTH_CANONICALIZE_TCL \
   +VERILOG_DEFINES +VERILOG_INCLUDE_DIRS +VERILOG_TOP_PARAMS +ADDITIONAL_LIBS +DONT_USE_CELLS +CLKGATE_MAP_FILE \
-  +ABC_DRIVER_CELL +ABC_LOAD_IN_FF +UNSET_ABC9_BOX_CELLS
+  +ABC_DRIVER_CELL +ABC_LOAD_IN_FF +UNSET_ABC9_BOX_CELLS +FRC_ABC_SCRIPT
 SYNTH_KIT = $(addprefix $(FLOW_HOME)/scripts/,synth.sh synth_preamble.tcl synth_canonicalize.tcl synth_stdcells.tcl util.tcl) \
   $(addprefix $(FRC_PLATFORM_DIR)/,config.mk cells_latch.v cells_clkgate.v)
 $(FLOW_BUILD)/stamps/1_synth: FORCE
-	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/canonical_netlist.py $(SYNTH_KIT) $(SYNTH_SETTINGS)
+	@$(STAMP) $@ $(VERILOG_FILES) flow/synth.tcl flow/canonical_netlist.py $(SYNTH_KIT) $(FRC_ABC_SCRIPT) $(SYNTH_SETTINGS)
 
 $(FLOW_SYNTH): $(FLOW_BUILD)/stamps/1_synth
 	@echo "== synthesis from $(FRC_RTL_DIR)"

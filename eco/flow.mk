@@ -4,6 +4,10 @@ ECO_BUILD ?= build/eco_flow
 ECO_RTL_DIR ?= build/eco/rtl
 # The target that writes the patched RTL copy, left empty for a copy made by hand
 ECO_RTL_TARGET ?= eco-rtl
+# Map the changed logic for fewest cells
+# The change's budget counts cells, and its paths keep more than a nanosecond
+# of slack, so ABC's area mapper takes the place of the base's delay script.
+ECO_ABC_SCRIPT ?= $(CURDIR)/eco/abc_cells.script
 ECO_BASE_ODB = $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
 ECO_BASE_CHAINS = $(FLOW_BUILD)/reports/6_stitch/chains.txt
 ECO_BASE_SPEF = $(FLOW_BUILD)/final/$(DESIGN_NAME)_slow.spef
@@ -51,7 +55,7 @@ eco-handoff: $(ECO_HANDOFF)/$(DESIGN_NAME).lef
 # the patched sources or the synthesis settings do.
 $(ECO_BUILD)/stamps/synth: FORCE
 	$(if $(ECO_RTL_TARGET),@$(MAKE) --no-print-directory $(ECO_RTL_TARGET))
-	@$(MAKE) --no-print-directory flow-synth FLOW_BUILD=$(ECO_BUILD)/synth FRC_RTL_DIR=$(ECO_RTL_DIR)
+	@$(MAKE) --no-print-directory flow-synth FLOW_BUILD=$(ECO_BUILD)/synth FRC_RTL_DIR=$(ECO_RTL_DIR) FRC_ABC_SCRIPT=$(ECO_ABC_SCRIPT)
 	@$(STAMP) $@ $(ECO_SYNTH)
 
 # Stamp each step on its scripts, the scripts that they source or run, the

@@ -28,6 +28,11 @@ opt
 setundef -zero
 
 # Map logic for area
+# A late change maps with a script of its own (FRC_ABC_SCRIPT), because its
+# budget counts cells and its paths have nanoseconds of slack.
+if { [env_var_exists_and_non_empty FRC_ABC_SCRIPT] } {
+  set abc_args [lreplace $abc_args 1 1 $::env(FRC_ABC_SCRIPT)]
+}
 abc {*}$abc_args
 splitnets
 opt_clean -purge

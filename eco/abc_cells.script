@@ -1,0 +1,5 @@
+strash
+dch -f
+amap
+topo
+stime -c
