@@ -744,15 +744,18 @@ loads across a macro column         a tree load whose net would run more than 15
 leaves                              eight registers at most within 60 um, the Liberty fanout limit, driven by sg13g2_buf_4; the tree's leaves that drive gates, whose clusters span up to 150 um, by sg13g2_buf_8
 far registers                       a register more than 200 um from its tree net's driver gets an sg13g2_buf_4 of its own beside it
 crowded tree nets                   a tree buffer left with more than eight loads gets a copy beside it on its own input net, and the loads are shared between the two in runs along the net
-SRAM clock pins                     each fed by its own sg13g2_buf_8 from an ungated tree net, chosen so that the pin leads the register mean by 0.5 ns at the slow corner
+SRAM clock pins                     each fed by its own sg13g2_buf_8 from an ungated tree net, chosen so that the pin leads the register mean by 0.75 ns at the slow corner
 ==================================  ===========================================================
 
-The SRAM clock pins are planned sinks with a lead on purpose. The macros'
-input hold is about 1 ns at the slow corner, so their clock is taken 0.5 ns
-ahead of the registers that drive their inputs. The clock stage disconnects
-the pins before the tree is built, measures the register mean on the built
-tree and taps each pin within 0.1 ns of its target, from a net at most
-800 um away. You can check the lead of each macro in the clock report.
+The SRAM clock pins are planned sinks with a lead on purpose. At the fast
+corner the macros' write data hold is 0.38 ns and a register's
+clock-to-output 0.13 ns, so with the 0.05 ns uncertainty a clock pin must
+lead the registers that drive its data by 0.30 ns there, or every data bit
+takes a hold buffer. The fast lead is 0.34 to 0.51 times the slow one, so
+the clock stage aims at 0.75 ns at the slow corner. It disconnects the pins
+before the tree is built, measures the register mean on the built tree and
+taps each pin within 0.1 ns of its target, from a net at most 800 um away.
+You can check the lead of each macro at both corners in the clock report.
 
 Clock wires
 ~~~~~~~~~~~
@@ -790,6 +793,7 @@ port register offset from the mean        0.35 ns     0.5 ns at every corner
 clock pin slew, slow corner               150 ps      150 ps at the typical corner
 loads on a clock net, both clocks         8           8 at every corner (Liberty)
 SRAM clock lead on the register mean      0.5 ns      none (macro input hold)
+SRAM clock lead, fast corner              0.30 ns     none (macro write data hold)
 ========================================  ==========  ==============================
 
 A slew under 150 ps at the slow corner keeps the typical corner, where the
