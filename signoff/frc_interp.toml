@@ -25,13 +25,12 @@ sdc = ["constraints/frc_interp_shift.sdc"]
 mode = "func"
 workload = "test=workload,seed=1"
 
-# Power at the specification's workload: S8's 43.14 mW (the base's
-# sign-off workload and parasitics, scripts/clock_power.tcl) plus 2%, so
-# that a later change cannot give back the clock power recovered for
-# release 1.2 unseen. C12's estimate had set it to 44.1 mW for S8.
+# Power at the specification's workload: run T18's 43.21 mW (the base's
+# sign-off workload and parasitics) plus 2%, so that a later change cannot
+# give back the clock power recovered for release 1.2 unseen.
 [[goal]]
 figure = "power_mw"
-max = 44.0
+max = 44.07
 
 # Scan, stitched after placement
 [[inserted]]

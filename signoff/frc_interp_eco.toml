@@ -33,28 +33,26 @@ except = [
 reason = "the occlusion rule adds twelve registers, each on an existing leaf of its own clock that has room: the neighbour choice, the two label bits, one bit of the nearer disparity, and the label bits of the checked word, the stage registers and the finished vector, which the base folds to 0; the checked word holds by a data enable, so no register changes its clock"
 
 # Cells added, moved or resized: at most 1% of the base's instances, fill
-# left out, rounded down. The final base of this flow has 39,280
-# instances without fill (run S8), so 392. C12's 39,476 had set it to 394
-# for S8.
+# left out, rounded down. The final base of this flow has 39,127
+# instances without fill (run T18), so 391.
 [[goal]]
 figure = "cells_added"
-max = 392
+max = 391
 
 [[goal]]
 figure = "cells_moved"
-max = 392
+max = 391
 
 [[goal]]
 figure = "cells_resized"
-max = 392
+max = 391
 
-# Power at the specification's workload: the base's 43.14 mW in S8 (the
-# base's sign-off workload and parasitics, scripts/clock_power.tcl) plus 2%,
-# so that a later change cannot give back the clock power recovered for
-# release 1.2 unseen. C12's estimate had set it to 44.1 mW for S8.
+# Power at the specification's workload: the base's 43.21 mW in run T18
+# (the base's sign-off workload and parasitics) plus 2%, so that a later
+# change cannot give back the clock power recovered for release 1.2 unseen.
 [[goal]]
 figure = "power_mw"
-max = 44.0
+max = 44.07
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
