@@ -747,12 +747,14 @@ crowded tree nets                   a tree buffer left with more than eight load
 SRAM clock pins                     each fed by its own sg13g2_buf_8 from an ungated tree net, chosen so that the pin leads the register mean by 0.75 ns at the slow corner
 ==================================  ===========================================================
 
-The SRAM clock pins are planned sinks with a lead on purpose. At the fast
-corner the macros' write data hold is 0.38 ns and a register's
-clock-to-output 0.13 ns, so with the 0.05 ns uncertainty a clock pin must
-lead the registers that drive its data by 0.30 ns there, or every data bit
-takes a hold buffer. The fast lead is 0.34 to 0.51 times the slow one, so
-the clock stage aims at 0.75 ns at the slow corner. It disconnects the pins
+The SRAM clock pins are planned sinks with a lead on purpose. At the slow
+corner the macros' write data hold is about 1.0 ns and a register's
+clock-to-output 0.31 to 0.35 ns, so with the 0.05 ns uncertainty a clock
+pin must lead the registers that drive its data by about 0.7 ns, or every
+data bit takes a hold buffer. The fast corner asks for 0.30 ns (a hold of
+0.38 ns against 0.13 ns), and its lead is 0.34 to 0.51 times the slow one.
+The data registers sit on gated leaves, up to 0.23 ns off the register
+mean, so the clock stage aims at 0.75 ns on the mean. It disconnects the pins
 before the tree is built, measures the register mean on the built tree and
 taps each pin within 0.1 ns of its target, from a net at most 800 um away.
 You can check the lead of each macro at both corners in the clock report.
@@ -793,7 +795,7 @@ port register offset from the mean        0.35 ns     0.5 ns at every corner
 clock pin slew, slow corner               150 ps      150 ps at the typical corner
 loads on a clock net, both clocks         8           8 at every corner (Liberty)
 SRAM clock lead on the register mean      0.5 ns      none (macro input hold)
-SRAM clock lead, fast corner              0.30 ns     none (macro write data hold)
+SRAM clock lead on its data registers     0.7 ns      none (macro write data hold)
 ========================================  ==========  ==============================
 
 A slew under 150 ps at the slow corner keeps the typical corner, where the

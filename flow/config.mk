@@ -184,10 +184,11 @@ export FRC_CLOCK_GATE_TREE_LEAF = sg13g2_buf_8
 export FRC_CLOCK_ROUTE_BALANCE_ROUNDS = 2
 # The SRAM clock pins are left off the register tree and fed from a tree net
 # that reaches them this much ahead of the register mean at the slow corner.
-# The macros' write data hold is 0.38 ns at the fast corner against 0.13 ns
-# of clock-to-output, so with the 0.05 ns uncertainty the clock pin must lead
-# by 0.30 ns there, or every data bit takes a hold buffer. The fast lead is
-# 0.34 to 0.51 times the slow one (run C13), so the slow target is 0.75 ns.
+# The macros' write data hold is about 1.0 ns at the slow corner against
+# 0.31 to 0.35 ns of clock-to-output, so with the 0.05 ns uncertainty a pin
+# must lead the registers that drive its data by about 0.7 ns, or every data
+# bit takes a hold buffer. The fast corner (0.38 against 0.13 ns) asks for
+# 0.30 ns, and its lead is 0.34 to 0.51 times the slow one (run C13).
 export FRC_SRAM_CLOCK_PIN = A_CLK
 export FRC_SRAM_CLOCK_LEAD = 0.75
 export FRC_SRAM_CLOCK_BUFFER = sg13g2_buf_8
