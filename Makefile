@@ -133,7 +133,7 @@ flow-clean:
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: ci bench-signoff bench-signoff-eco early-signoff flow-count
+.PHONY: ci bench-signoff bench-signoff-eco early-signoff flow-count sram-lead
 
 CHECK_BUILD ?= build
 COUNT_INPUT ?= $(FLOW_BUILD)/8_detail_place.odb
@@ -149,6 +149,15 @@ bench-signoff-eco: eco-rtl
 # Hold both modes' constraints to their limits on the stitched placement
 early-signoff: $(FLOW_BUILD)/6_stitch.odb
 	signoff run signoff/frc_interp.toml --early $< --out $(CHECK_BUILD)/signoff-early
+
+# SRAM clock lead on each macro's own registers, on the final parasitics
+# The final files are read in place, so that the target never rebuilds them.
+sram-lead:
+	@test -f $(FLOW_FINAL)/$(DESIGN_NAME).odb || { echo "error: no final database in $(FLOW_FINAL)"; exit 1; }
+	@mkdir -p $(FLOW_BUILD)/logs
+	@FRC_INPUT=$(FLOW_FINAL)/$(DESIGN_NAME).odb $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit -no_init \
+	  scripts/sram_lead.tcl > $(FLOW_BUILD)/logs/sram_lead.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/sram_lead.log; exit 1; }
+	@grep -h "^== " $(FLOW_BUILD)/logs/sram_lead.log
 
 # Count the placed standard cells of a database
 flow-count: $(COUNT_INPUT)
