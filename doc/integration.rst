@@ -73,7 +73,7 @@ TopMetal2 straps running east to west. The static drop figures of the
 block assume one TopMetal2 strap of each net every 150 um, VDD and VSS
 alternating 75 um apart, with the first VDD strap 75 um above the block's
 lower edge. At that pitch the block's own static drop is at most 0.106%
-at 56.1 mW (sign-off of run S7, base; the late change gives the same to 0.001%). The limit of 3% is shared between the chip and the block
+at 43.2 mW (sign-off of run S9, base; the late change gives 0.139% at 43.3 mW). The limit of 3% is shared between the chip and the block
 because their drops add, so a chip grid with a wider pitch must be
 checked against the chip's own share.
 
@@ -87,22 +87,22 @@ own synchronizers. The port budgets in the block's SDC count from the mean
 clock arrival at the block's registers, so the chip's timing of a port
 uses the block's Liberty arcs as given.
 
-The figures below are the base's, from the final clock report of run S7
+The figures below are the base's, from the final clock report of run S9
 on extracted parasitics. Use the mean insertion to balance the chip's tree
 to the block, since the port budgets count from it.
 
 ========================  ==========================  ==========================
 figure                    slow corner                 fast corner
 ========================  ==========================  ==========================
-``clk_core`` insertion,   1.533 / 1.775 / 2.199 ns    0.697 / 0.812 / 1.046 ns
+``clk_core`` insertion,   1.386 / 1.664 / 1.992 ns    0.619 / 0.753 / 0.949 ns
 min / mean / max
-``clk_reg`` insertion     0.959 / 1.005 / 1.066 ns    0.421 / 0.438 / 0.454 ns
-farthest port register    0.227 ns from the mean      0.125 ns from the mean
+``clk_reg`` insertion     0.712 / 0.819 / 0.908 ns    0.300 / 0.355 / 0.386 ns
+farthest port register    0.185 ns from the mean      0.120 ns from the mean
 ========================  ==========================  ==========================
 
 The late change keeps the tree. Its mean ``clk_core`` insertion is
-1.788 ns slow and 0.818 ns fast, and its farthest port register lies
-0.224 ns from the mean.
+1.684 ns slow and 0.763 ns fast, and its farthest port register lies
+0.185 ns from the mean.
 
 The input and output delays of the specification apply from that mean:
 3.75 ns for window fill and vectors, 3.0 ns for the reference request and
@@ -124,7 +124,7 @@ Eight chains, seven on ``clk_core`` and one on ``clk_reg``, with
 stitched inside placement regions, and the late change adds its 12 new
 registers to chains 1, 4 and 5 beside the registers of the same bus, so
 the chain lengths differ between the revisions. Take them from each
-revision's ``chains.txt``. In run S7:
+revision's ``chains.txt``. In run S9:
 
 =====  ===========  ======  ===========
 chain  clock        base    late change

@@ -68,45 +68,46 @@ Units
 
 The top ``frc_interp`` holds six units and the shared memories. The parameter
 ``TAPS`` is set once, in the top, to 3, the planned value. The specification
-estimates 32,000 cells. At 3 taps the release run (run S7 in the runs
-record) places 41,528 instances without fill:
+estimates 32,000 cells. At 3 taps the release run (run S9 in the runs
+record) places 39,127 instances without fill:
 
 ==============================================  =======  ======================================
 cells                                           count    added by
 ==============================================  =======  ======================================
 logic and registers                             26,739   synthesis (28,452 cells, of which 1,711
                                                          buffers and 2 ties that the flow replaces)
-clock gate copies                               944      placement repair, one gate per leaf cluster
+clock gate copies                               403      placement repair, one gate per cluster of
+                                                         up to 24 registers within 120 um
 tie cells                                       1,116    floorplan and scan stitch, shared by
                                                          proximity in the placement repair
-timing buffers                                  7,332    placement repair (6,868), global route
-                                                         (419) and routed repair (49), less 4
-                                                         that the clock stage removed
-clock tree cells                                4,377    clock stage
-hold buffers                                    942      clock stage (741), global route (70)
-                                                         and routed repair (131)
-antenna diodes                                  70       global route (37), detailed route (31)
-                                                         and routed repair (2)
+timing buffers                                  7,182    placement repair (6,788), global route
+                                                         (389) and routed repair (24), less 19
+                                                         that detailed placement and the clock
+                                                         stage removed
+clock tree cells                                2,821    clock stage (2,833), less 12 that the
+                                                         balance at global route removed
+hold buffers                                    811      clock stage (537), global route (218)
+                                                         and routed repair (56)
+antenna diodes                                  47       global route (28), detailed route (18)
+                                                         and routed repair (1)
 SRAM macros                                     8
-total                                           41,528
+total                                           39,127
 ==============================================  =======  ======================================
 
 The logic alone lies below the estimate, and the cells that the flow adds
-(14,781) put 55% on top of it. The ties serve 7,867 tied pins: 6,089
+(12,380) put 46% on top of it. The ties serve 7,867 tied pins: 6,089
 ``RESET_B`` pins of scan flops whose registers have no reset (the kit has
 no scan flop without one), 1,648 SRAM BIST and mask pins and 130 flop
 inputs. Each tie takes the nearest pins of its kind up to the fanout limit
 of eight, as long as none lies more than 30 um from where the tie is
 placed. At eight pins a tie they would need 984, and the reach leaves
 sparse flops and the SRAM mask pins (11.24 um apart) in smaller groups,
-which with the 7 tie cells on output ports makes 1,116. The clock tree
-holds two levels of buffers below every gate copy, which the tool builds
-even for four registers. Synthesis gives 25,666, 28,370 and 36,205 cells at
-2, 3 and 4 taps (runs record, Size and TAPS). At the same share of added
-cells, 2 taps would place about 39,900 instances, still above the
-estimate, and its engines would test two rather than the three horizontal
-taps that the specification requires of each SAD engine. ``TAPS``
-therefore stays at 3.
+which with the 7 tie cells on output ports makes 1,116. Synthesis gives
+25,666, 28,370 and 36,205 cells at 2, 3 and 4 taps (runs record, Size and
+TAPS). At the same share of added cells, 2 taps would place about 37,500
+instances, still above the estimate, and its engines would test two rather
+than the three horizontal taps that the specification requires of each SAD
+engine. ``TAPS`` therefore stays at 3.
 
 ====================  ==========================  ======================================================
 unit                  module                      function
@@ -753,8 +754,8 @@ clock-to-output 0.31 to 0.35 ns, so with the 0.05 ns uncertainty a clock
 pin must lead the registers that drive its data by about 0.7 ns, or every
 data bit takes a hold buffer. The fast corner asks for 0.30 ns (a hold of
 0.38 ns against 0.13 ns), and its lead is 0.34 to 0.51 times the slow one.
-The data registers sit on gated leaves, up to 0.23 ns off the register
-mean, so the clock stage aims at 0.75 ns on the mean. It disconnects the pins
+Some data registers sit on gated leaves 0.23 ns before the register mean,
+so the clock stage aims at 0.75 ns on the mean. It disconnects the pins
 before the tree is built, measures the register mean on the built tree and
 taps each pin within 0.1 ns of its target, from a net at most 800 um away.
 You can check the lead of each macro at both corners in the clock report.

@@ -11,7 +11,7 @@ fixes are in `doc/design_review.rst`.
 
 ![routed frc_interp](runs/frc_interp_routed.png)
 
-The picture is the routed base of run S7 (`runs/runs.rst`), drawn from its
+The picture is the routed base of run S9 (`runs/runs.rst`), drawn from its
 GDS by `flow/picture_routed.py`: Metal2 red, Metal3 green, Metal4 yellow,
 Metal5 blue and the TopMetal1 grid violet, the eight SRAM macros in brown.
 The west stack holds six window and vector-row macros with a gap between
@@ -27,169 +27,148 @@ database, with no change to macros, pins, grid or clock tree.
 
 ## Status
 
-**Release 1.1** is commit 8547290. Run S7 was `make -j2 -k signoff
-FLOW_THREADS=8` from a fresh clone of 8547290 into an empty build folder,
+**Release 1.2** is commit d3aa77d. Run S9 was `make -j2 -k signoff
+FLOW_THREADS=8` from a fresh clone of d3aa77d into an empty build folder,
 in one go. It built both revisions to GDS and their hand-off views, and
-gave **SIGNOFF PASS frc_interp** (29 checks passed, 5 not applicable) and **SIGNOFF PASS frc_interp-eco** (30 checks passed, 4 not applicable), both with `--record`.
-The project's own checks passed on both revisions. `signoff run --release` on that build then gave **SIGNOFF PASS frc_interp** (30 passed, 4 not applicable) and **SIGNOFF PASS frc_interp-eco** (31 passed, 3 not applicable), so the release bars leave nothing open. The figures
-below, `runs/signoff.csv`, the timing summaries
+gave **SIGNOFF PASS frc_interp** (29 checks passed, 5 not applicable) and
+**SIGNOFF PASS frc_interp-eco** (30 checks passed, 4 not applicable), both with `--record`.
+The project's own checks passed on both revisions. `signoff run
+--release` on that build then gave **SIGNOFF PASS frc_interp** (30 passed,
+4 not applicable) and **SIGNOFF PASS frc_interp-eco** (31 passed, 3 not
+applicable), so the release bars leave nothing open. A second clean
+clone (C14) matches S9 byte for byte from synthesis through detailed
+routing. The figures below, `runs/signoff.csv`, the timing summaries
 (`runs/timing_summary_base.rst`, `runs/timing_summary_eco.rst`), the
-integration notes and the plan's size figures come from S7.
-The commit that adds this section only records them.
+integration notes and the plan's size table come from S9. Commits after
+d3aa77d record them and correct the SRAM clock lead's comment and the
+plan's text on it; no setting differs.
 
-The flow on main after release 1.1 is not released. Release 1.2 (clock
-power recovery) has one candidate run, S8: `make -j2 -k signoff
-FLOW_THREADS=8` from a fresh clone of 11ddd32 into an empty build folder.
-Its base gave **SIGNOFF FAIL frc_interp** (28 passed; failed: slack), on a
-slow-corner hold miss of -0.054 ns into `u_disparity_window_0.u_macro`
-that the routed repair had mended in its first round and then dropped,
-since it stopped at the first round that scored worse. e6419a1 fixes that
-policy; C13, a byte-identical build of S8 through detailed routing taken
-on with it, ended at +0.151 / +0.030 ns, and its base `signoff run`
-(without `--record`) passed 29 checks and failed only `record`, which
-compared it with release 1.1's `runs/signoff.csv`; slack passed at every
-corner (+0.151 / +0.030 ns) at 43.16 mW. The late change on S8's base
-placed 407 cells against the goal of 394 that S8 ran with (392 is 1% of
-S8's 39,280 instances) and gave **SIGNOFF FAIL frc_interp-eco** (28
-passed; failed: slack, goals: hold -0.043 ns on the failing base, 407
-cells added), so it cannot pass on this base as it stands. Main's clock stage (runs T11 to
-T17, C12, S8, C13 in `runs/runs.rst`):
+The earlier releases are 1.1 (8547290, run S7) and 1.0.1 (6af828f, run
+S5); `runs/runs.rst` keeps their runs and the before-and-after table of
+all three.
 
-| release 1.2 target | limit | S8 (11ddd32), base | met |
+Release 1.2 recovers the clock power that release 1.1 spent on its tree.
+Each gate copy drives its registers through leaf buffers sized to their
+load, the copies number 403 (one per cluster of up to 24 registers within
+120 um) in place of 944, and every leaf whose registers lie more than
+0.05 ns from the register mean moves to a tree net that brings it nearer.
+The SRAM clock pins lead the register mean by 0.75 ns at the slow corner,
+so that the macros' write data need no chain of hold buffers. The late
+change maps its logic with ABC's area mapper and fits 1% of the smaller
+base. `runs/runs.rst` (T11 to T18, E1 to E7, C12, S8, C13, S9) has the
+causes, the tries and the candidate runs.
+
+| release 1.2 target | limit | S9 (d3aa77d), base | met |
 |---|---|---|---|
-| power at the specification's workload | at most 45.8 mW | 43.14 mW, 12.80 mW of it clock (sign-off `power_mw`, `clock_power_mw`) | yes |
-| global skew, `clk_core`, slow, extracted | at most 0.666 ns (plan: 0.4 ns) | 0.654 ns (final clock report; sign-off clocks passed) | release 1.1's yes, plan's no |
-| latest insertion | at most 2.199 ns (plan: 2.0 ns) | 2.048 ns, min 1.394, mean 1.670 | release 1.1's yes, plan's no |
-| clock pin slew, slow | at most 150 ps | 138 ps | yes |
-| port registers from the mean | at most 0.35 ns | 0.189 ns (`fill_data`) | yes |
-| SRAM clock lead on the register mean | 0.5 ns, or what the macros' input hold needs | 0.381 to 0.615 ns; `u_disparity_window_0` (0.381 ns) carries S8's hold miss, so 0.381 ns is not enough there without hold buffers | no |
-| hold buffers | at most S7's 942 | 994 (878 clock stage, 116 global route, 0 routed repair) | no |
-| routed repair setup margin | 50 ps kept | +0.059 ns, but hold -0.054 ns (S8); +0.151 / +0.030 ns in C13 | S8 no, C13 yes |
-| power goal in both configurations | release figure plus 2% | `power_mw` at most 44.0 mW (S8's 43.14 mW plus 2%, 7b22483); S8 itself ran with 44.1 mW from C12's estimate | in place |
-| late change cell goal | 1% of the new base | 392 (7b22483); S8's late change placed 407 | no |
-
-The clocking table of `doc/plan.rst` describes main's clock stage; the
-plan's planned size table and `doc/integration.rst` still give release
-1.1's figures (S7), which stay the hand-off figures until release 1.2 is
-declared.
-
-Release 1.1 rebuilds the clock tree at its cause. In release 1.0.1 (run S5)
-the window fill's gates each clocked 64 to 72 registers spread on both
-sides of the west macro stack, and their branches ran round the macro
-pairs on Metal2 and Metal3, which no vertical wire can cross. The clock
-stage now clones each gate once per leaf cluster (84 gates give 1,028),
-builds the tree from sg13g2_buf_16 levels with sg13g2_buf_8 leaves, routes
-its upper levels on Metal4 and Metal5, and moves every tree load whose net
-would run round a macro column to a net of its own band. Ties are shared
-by proximity (1,116 instead of 3,062), and the late change's new registers
-take clock leaves near the base's register mean. `runs/runs.rst` (K0 to
-K14, K11c to S7) has the cause, the tries and the candidate runs.
+| power at the specification's workload | at most 45.8 mW (S5) | 43.21 mW, 12.88 mW of it clock (sign-off `power_mw`, `clock_power_mw`); late change 43.32 mW | yes |
+| global skew, `clk_core`, slow, extracted | at most 0.666 ns (plan: 0.4 ns) | 0.606 ns (sign-off `clock_skew_ns` and the final clock report); late change 0.599 ns | release 1.1's yes, plan's no |
+| latest insertion | at most 2.199 ns (plan: 2.0 ns) | 1.992 ns, min 1.386, mean 1.664 | yes, both |
+| clock pin slew, slow | at most 150 ps | 132 ps | yes |
+| port registers from the mean, slow | at most 0.35 ns | 0.185 ns (`fill_data`) | yes |
+| SRAM clock lead on its registers' mean, slow | 0.5 ns, or what the macros' input hold needs | 0.620 to 0.950 ns on each macro's 74 input registers, 0.652 to 0.993 ns on its output registers (`make sram-lead`); 0.577 to 0.842 ns on the register mean of the block. The write data hold needs about 0.7 ns on a bit's register, which `u_motion_window_0` (0.620 ns) misses on its mean and single bits miss elsewhere, so 494 of 512 data bits keep one hold buffer | 0.5 ns yes, the hold's lead not for every bit |
+| hold buffers | at most S7's 942 | 811 (537 clock stage, 218 global route, 56 routed repair) | yes |
+| routed repair setup margin | 50 ps kept | +0.139 ns setup, +0.030 ns hold | yes |
+| power goal in both configurations | release figure plus 2% | `power_mw` at most 44.07 mW (T18's 43.21 mW, equal to S9's, plus 2%) | in place, passed |
+| late change cell goal | 1% of the new base | 391 of 39,127; 337 added, 112 removed, 1 resized, 0 moved | yes |
+| late change skew within the base's | new registers on leaves that keep it | 0.599 ns against 0.606 ns | yes |
 
 | target | specification or plan | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, setup | met at slow, every mode | +0.170 ns worst (slow, func) | S7 sign-off |
-| hold | met at every corner | +0.030 ns (fast) worst | S7 |
-| port budgets and port skew | budgets as specified, registers within 0.5 ns of the mean | 0.227 ns (`fill_data`, slow) | S7 |
-| clock pin slew | 150 ps at typical | 126 ps | S7 |
-| slew, capacitance, fanout, SRAM pins | Liberty and SDC limits | 0 over at every corner | S7 |
-| routing | zero DRC, every macro pin reached | 0 router violations, 0 opens, KLayout deck 0 markers, LVS clean | S7 |
-| antennas | zero | 0 (check_antennas) | S7 |
-| static IR drop | at most 3% per rail | 0.106% at 56.1 mW | S7 |
-| modes | functional and scan shift at 20 MHz | both met | S7 |
-| equivalence | final netlist to synthesis and to RTL | equiv proved; rtl 23,233 of 23,510 compare points proved, the rest on 64 random runs | S7 |
-| block cycles, sustained workload | at most 48 | 48 | S7 bench |
-| pixel pair cycles | at most 1.0 | 1.0 | S7 bench |
-| spatial-candidate loop | at most 7 cycles | 7 | S7 own checks (`make loop-check`) |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | S7 |
-| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | S7 |
-| outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S7 goals |
-| instances | about 32,000 | 41,528 placed without fill (41,520 standard cells, 8 macros); 26,739 synthesized cells without buffers and ties | S7 |
-| clock skew, `clk_core` | plan: 0.4 ns at slow, extracted | 0.666 ns (1.533 to 2.199 ns); missed | S7 final clock report |
-| latest insertion, `clk_core` | plan: 2.0 ns at slow, extracted | 2.199 ns, mean 1.775 ns; missed | S7 |
-| port register offset from the mean | plan: 0.35 ns at slow | 0.227 ns (`fill_data`) | S7 |
-| clock pin slew at slow | plan: 150 ps | 157 ps; missed by 7 ps | S7 |
-| SRAM clock lead on the register mean | plan: 0.5 ns at slow | 0.261 to 0.581 ns; five of eight below 0.5 | S7 |
-| late change cells | within 1% of 41,528 (goal 415) | 414 added, 4 resized, 3 moved (goal 415 each), 113 removed | S7 |
-| late change clock tree | frozen, new registers on existing leaves | no gate added, no register moved; 12 new registers on existing leaves 0.02 to 0.15 ns from the base mean; skew 0.668 ns | S7 frozen check |
-| late change, every target above | as the base | SIGNOFF PASS, setup +0.131 ns, hold +0.026 ns, equivalent to the patched RTL (equiv and rtl) | S7 |
+| core clock 133 MHz, setup | met at slow, every mode | +0.139 ns worst (slow, func) | S9 sign-off |
+| hold | met at every corner | +0.030 ns (fast) worst | S9 |
+| port budgets and port skew | budgets as specified, registers within 0.5 ns of the mean | 0.185 ns (`fill_data`, slow) | S9 |
+| clock pin slew | 150 ps at typical | 83 ps | S9 |
+| slew, capacitance, fanout, SRAM pins | Liberty and SDC limits | 0 over at every corner | S9 |
+| routing | zero DRC, every macro pin reached | 0 router violations, 0 opens, KLayout deck 0 markers, LVS clean | S9 |
+| antennas | zero | 0 (check_antennas) | S9 |
+| static IR drop | at most 3% per rail | 0.139% at 43.2 mW | S9 |
+| modes | functional and scan shift at 20 MHz | both met | S9 |
+| equivalence | final netlist to synthesis and to RTL | equiv proved; rtl 6,888 of 7,170 register next states proved, the rest on 64 random runs of 20,000 cycles | S9 |
+| block cycles, sustained workload | at most 48 | 48 | S9 bench |
+| pixel pair cycles | at most 1.0 | 1.0 | S9 bench |
+| spatial-candidate loop | at most 7 cycles | 7 | S9 own checks (`make loop-check`) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | S9 |
+| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | S9 |
+| outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S9 goals |
+| instances | about 32,000 | 39,127 placed without fill (39,119 standard cells, 8 macros); 26,739 synthesized cells without buffers and ties | S9 |
+| clock skew, `clk_core` | plan: 0.4 ns at slow, extracted | 0.606 ns (1.386 to 1.992 ns); missed | S9 final clock report |
+| latest insertion, `clk_core` | plan: 2.0 ns at slow, extracted | 1.992 ns, mean 1.664 ns | S9 |
+| port register offset from the mean | plan: 0.35 ns at slow | 0.185 ns (`fill_data`) | S9 |
+| clock pin slew at slow | plan: 150 ps | 132 ps | S9 |
+| SRAM clock lead on the register mean | plan: 0.5 ns at slow | 0.577 to 0.842 ns | S9 |
+| SRAM clock lead on its data registers | plan: 0.7 ns at slow (write data hold) | 0.620 to 0.950 ns on the mean of each macro's input registers, 0.62 ns at `u_motion_window_0`; single bits lower (0.57 ns at bit 5 of `u_checked_vector_0`), so 494 of 512 data bits take a hold buffer; missed | S9 (`make sram-lead`, T18's path reports) |
+| late change cells | within 1% of 39,127 (goal 391) | 337 added, 1 resized, 0 moved (goal 391 each), 112 removed | S9 |
+| late change clock tree | frozen, new registers on existing leaves | no gate added, no register moved; 12 new registers on existing leaves; skew 0.599 ns | S9 frozen check |
+| late change, every target above | as the base | SIGNOFF PASS, setup +0.074 ns, hold +0.021 ns, 43.32 mW, equivalent to the patched RTL (equiv and rtl) | S9 |
 
 ## What is closed and what is open
 
 Closed:
 
 - both revisions, signed off by one `make signoff` from a clean clone
-  (S7), with their hand-off views, pin order file and timing summaries,
+  (S9), with their hand-off views, pin order file and timing summaries,
   and the release bars on that build;
-- a flow that repeats itself: the candidate K11c2 and the clean builds S6
-  and S7 match byte for byte from synthesis through detailed routing,
-  which reaches zero violations at its 7th of 64 iterations;
-- the cause of release 1.0.1's clock spread, written up with its tables,
-  commands and picture (`runs/runs.rst`, K0), and a tree that follows the
-  floorplan: skew 0.666 ns against S5's 1.491 ns and the latest register
-  at 2.199 ns against 3.364 ns, with 942 hold buffers against 1,243;
-- the clock power breakdown by cell class for S5, S7 and S8
-  (`scripts/clock_power.tcl`, which gives sign-off's `power_mw` and
-  `clock_power_mw` to the last digit on all three), and a clock stage that
-  takes 12.7 mW of clock power off release 1.1 at equal skew (S8, signed
-  off in every check but slack);
+- a flow that repeats itself: S9 and the clean build C14 match byte for
+  byte from synthesis through detailed routing, which reaches zero
+  violations at its 5th of 64 iterations, and T18 matches S9 from the
+  clock stage through the final database;
+- clock power: 43.21 mW at the specification's workload, 12.88 mW of it
+  clock, against release 1.1's 56.10 and 25.51 mW and release 1.0.1's
+  45.83 and 15.44 mW, with the breakdown by cell class for S5, S7, S8 and
+  S9 (`scripts/clock_power.tcl`, which gives sign-off's `power_mw` and
+  `clock_power_mw` to the last digit) and a power goal of 44.07 mW in both
+  configurations;
+- hold buffers: 811 against release 1.1's 942, since the SRAM clock lead
+  now follows the macros' write data hold, and no data bit takes a chain
+  of two;
+- the plan's latest insertion (1.992 ns against 2.0 ns) and clock pin slew
+  (132 ps against 150 ps) at the slow corner, and every SRAM clock pin at
+  least 0.5 ns ahead of the register mean;
+- the late change within 1% of the new base (337 cells added against 391),
+  its logic mapped by ABC's area mapper (runs E1 to E7);
 - stage stamps that cover each stage's settings, files and thread count;
-  S8 and C13 match byte for byte from synthesis through detailed routing,
-  which reaches zero at its 8th of 64 iterations;
+- the cause of release 1.0.1's clock spread, written up with its tables,
+  commands and picture (`runs/runs.rst`, K0);
 - tie cells shared by proximity up to the fanout limit;
 - the specification of both revisions, the interface, the review table,
   and the reference model with a rule switch.
 
 Open:
 
-- the plan's clock targets at the slow corner on extracted parasitics are
-  missed: skew 0.666 ns against 0.4 ns, latest insertion 2.199 ns against
-  2.0 ns, clock pin slew 157 ps against 150 ps, and the SRAM clock lead of
-  five macros below 0.5 ns (0.261 ns at `u_disparity_window_0`). No
-  sign-off limit is missed, and hold repair covers the macros' inputs.
-  What limits the tree is the tool's balancing, done on its own estimate
-  and over two trees (gates and ungated registers) joined by a chain of
-  five sg13g2_buf_16. The tries K1 to K14 in `runs/runs.rst` (gate
-  cloning, stronger and longer levels, a subtree per macro band, moving
-  loads across the column, moving branch buffers, a skew trim) are the
-  attempts made. The floor of the latest insertion on this outline is
-  about 0.9 ns, so the 2.0 ns target is reachable in principle. These are
-  release 1.1's figures; main's clock stage gives 0.654 ns, 2.048 ns and
-  138 ps in S8, still above the plan's 0.4 ns and 2.0 ns;
-- seven tree loads that cross a macro column find no net in their band
-  to move to, and one of them carries the latest register (K11c2's
-  extracted table);
-- release 1.1 spends 56.1 mW at the specification's workload against
-  S5's 45.8 mW. Main's clock stage takes it to 43.14 mW (S8, 12.80 mW
-  clock power against 25.51 mW) with 0.654 ns of skew, but release 1.2 is
-  not declared: S8's base failed sign-off on hold (-0.054 ns, fixed in the
-  flow by e6419a1 and shown in C13, not yet in a clean `make signoff`),
-  and the late change does not fit 1% of the smaller base (407 cells
-  placed against 392). The late change's plan alone adds 359 cells and
-  its nets need 39 buffers for the fanout and slew limits, so the change
-  itself has to shrink, or the goal has to be read against another count;
-  neither is done. The next release run is one clean `make -j2 -k signoff`
-  of a commit that fixes the late change, with the two-build digest table
-  and `signoff run --release` on that build;
-- hold buffers: 994 in S8 against S7's 942, from one attempt only (the
-  tree's balance), where three different attempts are due before this is
-  listed as a miss. The balance moves whole leaves by up to 0.3 ns, so
-  registers that talk to each other land on leaves further apart in
-  arrival, and the clock stage's hold repair needs 137 more buffers than
-  S7's; the cause was not read path by path;
-- the SRAM clock leads of `u_disparity_window_0` (0.381 ns) and
-  `u_motion_window_0` (0.409 ns) lie under 0.5 ns in S8, and the first
-  carries S8's hold miss. What lead the macros' input hold needs was not
-  worked out as a figure;
+- the plan's 0.4 ns skew at the slow corner on extracted parasitics is
+  missed: 0.606 ns in S9 (0.518 ns at global route, and 0.09 ns more once
+  extracted). No sign-off limit is missed, and hold repair covers it. The
+  tries K1 to K14 (release 1.1) and T1 to T18 in `runs/runs.rst` are the
+  attempts made; what is left is the balance of gated against ungated
+  branches, done by the tool on its own estimate and then corrected leaf
+  by leaf;
+- the plan's lead of 0.7 ns on each SRAM's data registers, which the
+  write data hold asks for at the slow corner: on their mean the leads are
+  0.620 to 0.950 ns (`u_motion_window_0` under), but single data
+  registers sit on gated leaves as much as 0.23 ns before the block's
+  register mean (bit 5 of `u_checked_vector_0`, led by 0.57 ns), and the
+  tap is chosen on the block's mean, so 494 of the 512 data bits still
+  take one hold buffer each. One attempt (T18) was made, so this is not
+  yet listed as a miss. The repair puts sg13g2_dlygate4sd3_1 (0.58 ns at
+  the slow corner) where about 0.1 ns would do;
+- the late change reroutes base nets beside the clock trunk: in E7 (C13's
+  base) `clknet_0_clk_core_regs` gained 0.054 pF of coupling and the
+  revision's mean arrival rose by 0.036 ns and its skew by 0.008 ns. On
+  S9's base the mean rises by 0.020 ns and the skew falls (0.599 against
+  0.606 ns), so the target holds there, but the change's routing does not
+  keep clear of the trunk;
+- seven tree loads that cross a macro column found no net in their band
+  to move to in release 1.1 (K11c2's extracted table); this was not read
+  again on S9;
 - the flow's own limit report counts antenna diodes as loads and shows a
   clock net of eight leaf buffers and two diodes as a fanout violation,
   which sign-off leaves out (`signoff help timing`, electrical);
-- the late change keeps the base's skew (0.668 ns against 0.666 ns) but
-  not the plan's 0.4 ns, since the base misses it. Its new registers take
-  leaves 0.02 to 0.15 ns from the base mean, up to 443 um away;
 - three mutants survive in each revision (`sad_engine` line 236,
   `candidate_gen` line 491, `sram_256x64` line 24). `runs/runs.rst` argues
   that none changes an output, but the prover gives up on them, so the
-  arguments are not proofs.
+  arguments are not proofs;
+- the RTL equivalence leaves 282 of 7,170 register next states to 64
+  random runs of 20,000 cycles (`rtl` check notes), not to a proof.
 
 ## Tools
 
@@ -202,7 +181,7 @@ with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
 
     make ci
 
-`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 10 minutes (597 s, commit 716156d, beside two flow runs on the same machine). It runs:
+`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 12 minutes (731 s for `make ci`, commit db1de5b, beside two sign-off runs on the same machine). It runs:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on both
   configurations, `signoff/frc_interp.toml` and `signoff/frc_interp_eco.toml`
@@ -231,6 +210,7 @@ Make `build/` a link to a folder under /var/cache before you run anything.
 | `make timing-summary` | the timing summary of a finished sign-off run (`SUMMARY_SIGNOFF`, `SUMMARY_REVISION`, `SUMMARY_RUN`) |
 | `make flow-routed-picture` | the routed picture from the GDS |
 | `make check-own` | the project's own checks: scan shift through every chain, four-state reset simulation, the loop check |
+| `make sram-lead` | the SRAM clock lead on the mean of each macro's own input and output registers, on the final slow parasitics |
 | `make flow-outline`, `make flow-count`, `make power-sources` | the derived outline, the placed instance count, and the supply feed points |
 
 ## Own checks
