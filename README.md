@@ -40,8 +40,9 @@ clone (C14) matches S9 byte for byte from synthesis through detailed
 routing. The figures below, `runs/signoff.csv`, the timing summaries
 (`runs/timing_summary_base.rst`, `runs/timing_summary_eco.rst`), the
 integration notes and the plan's size table come from S9. Commits after
-d3aa77d record them and correct the SRAM clock lead's comment and the
-plan's text on it; no setting differs.
+d3aa77d record them, correct the SRAM clock lead's comment and the
+plan's text on it, and add `make sram-lead`, a report; no setting of the
+flow differs.
 
 The earlier releases are 1.1 (8547290, run S7) and 1.0.1 (6af828f, run
 S5); `runs/runs.rst` keeps their runs and the before-and-after table of
