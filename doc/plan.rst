@@ -745,7 +745,7 @@ loads across a macro column         a tree load whose net would run more than 15
 leaves                              eight registers at most within 60 um, the Liberty fanout limit, driven by sg13g2_buf_4; the tree's leaves that drive gates, whose clusters span up to 150 um, by sg13g2_buf_8
 far registers                       a register more than 200 um from its tree net's driver gets an sg13g2_buf_4 of its own beside it
 crowded tree nets                   a tree buffer left with more than eight loads gets a copy beside it on its own input net, and the loads are shared between the two in runs along the net
-SRAM clock pins                     each fed by its own sg13g2_buf_8 from an ungated tree net, chosen so that the pin leads the register mean by 0.75 ns at the slow corner
+SRAM clock pins                     each fed by its own sg13g2_buf_8 from an ungated tree net, chosen so that the pin leads the earliest register that drives the macro's inputs (or the register mean, if earlier) by 0.75 ns at the slow corner
 ==================================  ===========================================================
 
 The SRAM clock pins are planned sinks with a lead on purpose. At the slow
@@ -755,9 +755,11 @@ pin must lead the registers that drive its data by about 0.7 ns, or every
 data bit takes a hold buffer. The fast corner asks for 0.30 ns (a hold of
 0.38 ns against 0.13 ns), and its lead is 0.34 to 0.51 times the slow one.
 Some data registers sit on gated leaves 0.23 ns before the register mean,
-so the clock stage aims at 0.75 ns on the mean. It disconnects the pins
-before the tree is built, measures the register mean on the built tree and
-taps each pin within 0.1 ns of its target, from a net at most 800 um away.
+so the clock stage aims at 0.75 ns before the earliest register that drives
+the macro's inputs, or before the register mean if that is earlier. It
+disconnects the pins before the tree is built, measures the arrivals on
+the built tree and taps each pin within 0.1 ns of its target, from a net
+at most 800 um away.
 You can check the lead of each macro at both corners in the clock report.
 
 Clock wires

@@ -183,7 +183,9 @@ export FRC_CLOCK_GATE_TREE_LEAF = sg13g2_buf_8
 # The global route stage repeats the moves on its own parasitics.
 export FRC_CLOCK_ROUTE_BALANCE_ROUNDS = 2
 # The SRAM clock pins are left off the register tree and fed from a tree net
-# that reaches them this much ahead of the register mean at the slow corner.
+# that reaches them this much ahead of the earliest register that drives the
+# macro's inputs, or of the register mean if that is earlier, at the slow
+# corner.
 # The macros' write data hold is about 1.0 ns at the slow corner against
 # 0.31 to 0.35 ns of clock-to-output, so with the 0.05 ns uncertainty a pin
 # must lead the registers that drive its data by about 0.7 ns, or every data

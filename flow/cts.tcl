@@ -567,6 +567,26 @@ proc pick_tap {taps x y target buffer_delay} {
 foreach instance $macros {
     set name [$instance getName]
     set pin [$instance findITerm $::env(FRC_SRAM_CLOCK_PIN)]
+
+    # Aim at the lead on the macro's earliest input register
+    # Its write data registers sit on gated leaves, some well before the
+    # register mean, and each bit's hold follows its own register.
+    set earliest inf
+    foreach iterm [$instance getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $iterm eq $pin} {
+            continue
+        }
+        foreach start [get_fanin -to [get_pins $name/[[$iterm getMTerm] getName]] -startpoints_only -flat] {
+            if {[string match */CLK [get_full_name $start]]} {
+                set earliest [expr {min($earliest, [get_property $start arrival_max_rise])}]
+            }
+        }
+    }
+    if {$earliest == inf} {
+        error "$name: no register drives its inputs"
+    }
+    set target [expr {min($earliest, $register_mean) - $::env(FRC_SRAM_CLOCK_LEAD)}]
+
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
