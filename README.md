@@ -44,6 +44,19 @@ d3aa77d record them, correct the SRAM clock lead's comment and the
 plan's text on it, and add `make sram-lead`, a report; no setting of the
 flow differs.
 
+Main after release 1.2 aims each SRAM clock tap at the earliest register
+that drives the macro's inputs, where the release aims at the block's
+register mean. Run T19, a build folder seeded from S9 that reran the
+clock stage and every later one, gives 670 hold buffers against S9's 811
+(425 of the 512 macro data bits with one, against 494), skew 0.593 ns,
+latest insertion 1.977 ns, port registers 0.224 ns from the mean, setup
++0.101 ns, hold +0.031 ns (sign-off) and 43.13 mW (12.82 mW clock, from
+`scripts/clock_power.tcl` on its sign-off parasitics). Its base `signoff
+run` (without `--record`) passed 29 checks and failed only `record`,
+whose timed endpoints under exceptions read 2,222 against S9's 2,226. It is
+not released: no clean `make signoff` of it has run, and its late change
+was not built.
+
 The earlier releases are 1.1 (8547290, run S7) and 1.0.1 (6af828f, run
 S5); `runs/runs.rst` keeps their runs and the before-and-after table of
 all three.
@@ -149,15 +162,21 @@ Open:
   registers sit on gated leaves as much as 0.23 ns before the block's
   register mean (bit 5 of `u_checked_vector_0`, led by 0.57 ns), and the
   tap is chosen on the block's mean, so 494 of the 512 data bits still
-  take one hold buffer each. One attempt (T18) was made, so this is not
-  yet listed as a miss. The repair puts sg13g2_dlygate4sd3_1 (0.58 ns at
-  the slow corner) where about 0.1 ns would do;
+  take one hold buffer each. Two attempts were made: T18 (the lead of
+  release 1.2) and T19 on main (the tap aimed at the earliest input
+  register, 425 data bits with a buffer), so this is not yet listed as a
+  miss. The spread comes mostly from the balance's moves at global route,
+  after the taps are placed. The repair puts sg13g2_dlygate4sd3_1 (0.58 ns
+  at the slow corner) where about 0.1 ns would do;
 - the late change reroutes base nets beside the clock trunk: in E7 (C13's
   base) `clknet_0_clk_core_regs` gained 0.054 pF of coupling and the
   revision's mean arrival rose by 0.036 ns and its skew by 0.008 ns. On
   S9's base the mean rises by 0.020 ns and the skew falls (0.599 against
   0.606 ns), so the target holds there, but the change's routing does not
   keep clear of the trunk;
+- the late change's cell goal (391) and both power goals (44.07 mW) were
+  set from S9's base; main's clock stage gives another base (T19: 38,985
+  instances, 43.13 mW), and the next release run sets them from its own;
 - seven tree loads that cross a macro column found no net in their band
   to move to in release 1.1 (K11c2's extracted table); this was not read
   again on S9;
