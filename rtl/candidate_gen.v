@@ -305,7 +305,10 @@ module candidate_gen #(
     wire        slot_free;
     wire        waiting;
 
-    assign row_allowed = (next_column != 7'd0) || (rows_open <= {2'b01, next_row[0]});
+    // A frame pair has an odd number of eye rows, so eye row 0 shares its
+    // vector row half with eye row 44 of the pair before. Start it only once
+    // every open row has been checked.
+    assign row_allowed = (next_column != 7'd0) || (rows_open <= {1'b0, next_row[6:1] != 6'd0, next_row[0]});
     assign slot_free = ~slot_valid | (slot_number == 6'd47);
     assign start_block = slot_free & block_ready & prep_valid & config_loaded & row_allowed;
     assign waiting = started & ~slot_valid;

@@ -24,8 +24,6 @@ module handshake_sync (
     output reg  [11:0] check_config
 );
 
-    localparam [11:0] CHECK_RESET = 12'h221;
-
     reg          config_toggle;
     reg  [11:0]  config_source;
     reg          write_pending;
@@ -81,7 +79,6 @@ module handshake_sync (
             write_pending <= 1'b0;
             reset_pending <= 1'b1;
             config_toggle <= 1'b0;
-            config_source <= CHECK_RESET;
         end else begin
             if (!register_ready)
                 register_startup <= register_startup + 2'd1;
@@ -93,9 +90,15 @@ module handshake_sync (
             if (config_start) begin
                 reset_pending <= 1'b0;
                 config_toggle <= ~config_toggle;
-                config_source <= check_value;
             end
         end
+    end
+
+    // Keep the data register out of reset. The core may be loading it when
+    // the register reset falls, so it changes only where a transfer starts.
+    always @(posedge clk_reg) begin
+        if (config_start)
+            config_source <= check_value;
     end
 
     // Configuration destination, core clock
@@ -155,11 +158,10 @@ module handshake_sync (
         .gated_clock(status_clock)
     );
 
-    always @(posedge status_clock or negedge rst_core_n) begin
-        if (!rst_core_n)
-            status_source <= 104'd0;
-        else
-            status_source <= {frame_count, held_cycles, work_cycles, block_count};
+    // Keep the data register out of reset, because the register side may
+    // be loading it when the core reset falls.
+    always @(posedge status_clock) begin
+        status_source <= {frame_count, held_cycles, work_cycles, block_count};
     end
 
     // Status destination, register clock
