@@ -66,9 +66,11 @@ S1     serious   An object moving right from x = 100 to 104 wins vector -4, and 
                  vector and current at position plus it misses the object.       and the current frame at position minus it.
                  A model from the same sentences agrees, so only an
                  independently computed picture shows it.
-S2     serious   A register reset alone cleared the core-side crossing flops     Each end of a crossing is cleared by its own domain's reset      ``test=domain_reset``, ``test=frame``
-                 asynchronously, so the core's load enable could pulse at an     only. The core takes data two edges after it sees a toggle
-                 edge while the data was also being reset.                       change, when the reset data is already stable.
+S2     serious   A register reset alone cleared the core-side crossing flops     Each end of a crossing is cleared by its own domain's reset      ``make crossing-check``, ``test=domain_reset``
+                 asynchronously, so the core's load enable could pulse at an     only, and the two data registers (config_source, status_source)
+                 edge while the data was also being reset. The register side's   have no reset. Each changes only at the edge that starts its
+                 data register was cleared by the same reset, so a load at that  transfer, so every load takes a whole word.
+                 edge could take a mix of two words.
 S3     serious   After a core-only reset in mid-frame the block restarted at     The fill and temporal streams carry a frame start mark. After a  ``test=core_reset``
                  block 0 while the sources went on with row 10, and the          core reset both are dropped up to the mark, and the first
                  temporal vectors stayed misaligned for good.                    finished vector carries the mark.
@@ -80,6 +82,22 @@ S6     serious   With the fill source never late, the temporal slots stall the  
                  stream, the next block waits for its column, and the wait was   pairs alternate into a four-word queue per window. Waiting on
                  left out of the figure as starvation.                           fill counts as starvation only while ready is high and valid
                                                                                  low.
+=====  ========  ==============================================================  ===============================================================  ==========================================
+
+Faults found after the RTL freeze
+---------------------------------
+
+These were found in the frozen design and mended in its RTL (design plan, RTL
+freeze), so both revisions carry the fix.
+
+=====  ========  ==============================================================  ===============================================================  ==========================================
+id     severity  failing case                                                    fix                                                              covered by
+=====  ========  ==============================================================  ===============================================================  ==========================================
+F1     serious   Without a pause between frame pairs, the next pair's eye row 0  The estimator starts eye row 0 only after eye row 44 of the      ``test=workload``
+                 started once eye row 43 was checked and wrote its winners into  pair before has been checked in both eyes, and counts the wait
+                 the half that eye row 44 still held, because 45 eye rows make   as held.
+                 eye row 0 and eye row 44 share a half. All 160 finished
+                 vectors of eye row 44 then carried the next pair's estimates.
 =====  ========  ==============================================================  ===============================================================  ==========================================
 
 Coverage notes
@@ -103,6 +121,9 @@ pins to the notch's lower edge and the keep-outs on every layer (M7). The
 outline derivation (``make flow-outline``) gave a 1409.94 um high core
 for the full netlist, against a stack of 1,293 um (M8).
 
-The two runs named for S2 show its outcome only. Whether the core's load
-enable can pulse while the data is being reset is a property of the
-crossing, which a simulation of the RTL can't show.
+A zero-delay simulation of the RTL always gives a whole word, so the bench
+runs named for S2 show only its outcome. ``make crossing-check`` runs the
+bench with a probe on the two data registers and resets each domain while a
+transfer of its crossing is in flight. It fails when either register changes
+at any time other than the edge that starts its transfer, and it is seen to
+fail on a copy of the RTL with the reset put back.

@@ -87,7 +87,9 @@ The stream of one frame pair is:
 
 Without a pause between frame pairs, the next pair's columns 0 to 15 follow
 the current-block words of blocks 7184 to 7199, one column after each, so
-its mark falls on the first word after block 7184's rows.
+its mark falls on the first word after block 7184's rows. The next pair's
+columns 0 to 15 may instead follow block 7199's rows, after a pause of any
+length or none. The block takes either order.
 
 A window column ``j`` of block row ``R`` is 32 words, for ``i`` from 0 to 7:
 motion line ``2 i``, motion line ``2 i + 1``, disparity line ``2 i``,
@@ -108,7 +110,8 @@ Temporal vectors in
 Two words per block, in estimation order: temporal 1 then temporal 2. Temporal
 1 must be the co-located block's finished vector from the prior frame pair,
 because its disparity is the prior-frame disparity that the cross-check falls
-back to.
+back to. For a frame pair without a prior one, such as the first after a core
+reset, the temporal words are the source's choice.
 
 ========  ======================================================
 bits      field
@@ -158,7 +161,8 @@ Reference request and response
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each request names one pixel pair in the prior frame and one in the current
-frame of the same eye, both at full resolution.
+frame of the same eye, both at full resolution. The block sends one request
+for each output pair, in the order of the pairs.
 
 ========  ==================================
 bits      address field
@@ -207,11 +211,12 @@ The register port runs on ``clk_reg`` with a four-phase handshake:
 
 #. You drive ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raise ``reg_req``.
    Hold all four until ``reg_ack`` is high.
-#. The block raises ``reg_ack`` within three edges. A write takes effect at the
-   edge that raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
-   ``reg_ack`` is high.
-#. You lower ``reg_req``. The block lowers ``reg_ack`` within three edges, and
-   ``reg_rdata`` returns to 0.
+#. The block raises ``reg_ack`` within two ``clk_reg`` edges at which
+   ``reg_req`` is high, counting after a register reset only the edges after
+   it ends. A write takes effect at the edge that raises ``reg_ack``. For a
+   read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+#. You lower ``reg_req``. The block lowers ``reg_ack`` within two edges at
+   which ``reg_req`` is low. ``reg_rdata`` is 0 whenever ``reg_ack`` is low.
 #. You may raise ``reg_req`` again once ``reg_ack`` is low.
 
 A read of an unused address returns 0, and a write to one or to a read-only
@@ -222,16 +227,18 @@ address  name             type  reset        fields
 =======  ===============  ====  ===========  =========================================================
 0x00     ``ID``           RO    0x46524331   block identifier
 0x01     ``CHECK``        RW    0x00000221   3:0 ``lr_tolerance``, 7:4 ``md_tolerance``, 11:8 ``depth_margin``; other bits read 0
-0x02     ``STATUS``       RO    0            0 configuration loaded in the core, 1 transfer in flight, 15:8 frame pairs started since core reset (wraps)
+0x02     ``STATUS``       RO    0            0 configuration loaded in the core, 1 transfer in flight, 15:8 frame pairs whose block 0 has started estimation since core reset (wraps)
 0x03     ``BLOCK_COUNT``  RO    0            blocks estimated since core reset (wraps)
 0x04     ``WORK_CYCLES``  RO    0            estimator work cycles since core reset (wraps)
 0x05     ``HELD_CYCLES``  RO    0            estimator cycles held by the vector buffers since core reset (wraps)
 =======  ===============  ====  ===========  =========================================================
 
 ``STATUS`` bits 15:8 and registers 0x03 to 0x05 are snapshots from the core.
-A snapshot is renewed whenever the previous one has landed, within about
-eight ``clk_reg`` cycles, so you read them once the core has been idle for
-that long. They read 0 while the core is in reset. ``STATUS`` bit 1 belongs to
+A snapshot is renewed whenever the previous one has landed, so a read returns
+counts at most eight ``clk_reg`` cycles old. After a register reset the
+snapshots read 0 until the first one lands, within eight ``clk_reg`` cycles of
+the reset's end while the core is out of reset. They read 0 while the core is
+in reset. ``STATUS`` bit 1 belongs to
 the register side and reads 1 during a core reset, because the reload that the
 core asks for waits until the core can take it.
 
@@ -239,9 +246,12 @@ Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``CHECK`` marks the configuration for transfer to the core. A
-transfer starts when none is in flight, carries the register's value at its
-start, and lands in the core within about four ``clk_reg`` cycles. The cross-check
-uses the configuration that has landed when it starts a frame pair.
+transfer starts at the first ``clk_reg`` edge after the write at which none is
+in flight, other than the edge just after ``STATUS`` bit 1 falls, and carries
+the register's value at its start. Unless a core reset intervenes, it lands in
+the core within four ``clk_core`` cycles of its start, which is less than two
+``clk_reg`` cycles. The cross-check uses the configuration that has landed
+when it starts a frame pair.
 
 Resets
 ------
@@ -251,10 +261,10 @@ Each reset acts on its own domain alone.
 =========================  ======================================================================
 reset                      what you see
 =========================  ======================================================================
-``rst_core_n`` low         ``fill_ready``, ``tvec_ready``, ``fvec_valid``, ``ref_req_valid`` and ``pix_valid`` fall at once and stay low. A word in flight on a stream is lost. The register port keeps working, and ``STATUS`` bit 0 reads 0 once the reset has been seen.
+``rst_core_n`` low         ``fill_ready``, ``tvec_ready``, ``fvec_valid``, ``ref_req_valid`` and ``pix_valid`` fall at once and stay low. A word in flight on a stream is lost. The register port keeps working. A read acknowledged at or after the fifth ``clk_reg`` edge after ``rst_core_n`` falls returns 0x2 from ``STATUS`` and 0 from the snapshot registers until the core has reloaded. After a register reset, count the edges from the end of that reset if it ends later.
 after ``rst_core_n``       the stream readies may rise from the first edge after the reset ends. Fill and temporal words are dropped up to the next frame start mark. The estimator waits until the configuration has been reloaded (``STATUS`` bit 0 reads 1). The first finished vector and the first pixel pair after the reset carry the frame start mark.
 ``rst_reg_n`` low          ``reg_ack`` and ``reg_rdata`` fall at once and stay low. Streams keep running.
-after ``rst_reg_n``        registers hold their reset values, which go to the core as one transfer. A request still held high is served as a new request.
+after ``rst_reg_n``        registers hold their reset values. While the register side is in reset, the core keeps the configuration it last received, and the reset values follow in the transfer after the reset ends. A request still held high is served as a new request.
 =========================  ======================================================================
 
 Shared resources

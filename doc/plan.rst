@@ -349,8 +349,14 @@ left row ``r + 1`` runs, so the last row of a picture is never held back. The
 estimator may start eye row ``r`` of either eye only after eye row ``r - 2`` of
 both eyes has been checked, because it overwrites that half. The cross-check
 may check eye row ``r`` of eye ``e`` only after the compensator has finished
-eye row ``r - 2`` of eye ``e``, for the same reason. With output running, the
-compensator therefore paces the estimator, which leads by about one row pair.
+eye row ``r - 2`` of eye ``e``, for the same reason. A frame pair has 45 eye
+rows, an odd number, so eye row 0 shares its half with eye row 44 of the frame
+pair before, which is one eye row back and not two. The estimator therefore
+starts eye row 0 only after eye row 44 of the frame pair before has been
+checked in both eyes, and the cross-check checks eye row 0 of eye ``e`` only
+after the compensator has finished eye row 44 of eye ``e``. The estimator's
+wait counts as held. With output running, the compensator paces the
+estimator, which leads by about one row pair.
 
 Cross-check
 ~~~~~~~~~~~
@@ -548,9 +554,9 @@ crossing has a two-flop synchronizer behind ``sync_2ff`` and is bounded by
 ``set_max_delay`` with a false hold path, never by a clock group.
 
 Configuration crosses from ``reg_file`` to the core by a toggle handshake in
-``handshake_sync``. The register side holds the data stable from the toggle
-until the acknowledge comes back, and starts a new transfer only when none is
-in flight. Status crosses back the same way, as a snapshot that is renewed
+``handshake_sync``. The register side loads its data register at the edge that
+flips the toggle, holds it until the acknowledge comes back, and starts a new
+transfer only when none is in flight. Status crosses back the same way, as a snapshot that is renewed
 whenever the previous one has landed. The cross-check takes the configuration
 that has landed when it starts eye row 0 of a frame pair, so a frame pair is
 checked with one configuration from end to end.
@@ -560,20 +566,27 @@ through ``reset_sync`` two edges after its pin rises. A reset of one domain
 returns that domain to idle and drops its ready and acknowledge outputs while
 the other domain runs on. Each end of a crossing is cleared by its own
 domain's reset only. A register reset therefore never clears a flop clocked by
-``clk_core``, and a core reset never clears one clocked by ``clk_reg``.
+``clk_core``, and a core reset never clears one clocked by ``clk_reg``. The
+two data registers that the other domain samples (``config_source`` and
+``status_source``) have no reset at all. Each changes only at the edge that
+starts its transfer and otherwise holds the last word sent.
 
 =======================  ============================================================================
 event                    outcome
 =======================  ============================================================================
 core reset alone         the core forgets its configuration and asks for it again. The register side sends the current registers as one transfer, and the estimator waits for it. The fill and temporal vector streams are read and dropped up to the next frame start mark. Reference responses in the first four edges after the reset ends are dropped.
-register reset alone     the registers return to their reset values and are sent to the core as one ordinary transfer, after any transfer in flight completes. The core keeps running and takes the new values at its next frame pair.
+register reset alone     the registers return to their reset values and are sent to the core as one ordinary transfer once the reset has ended. Until then the core keeps the configuration it last received. The core keeps running and takes the new values at its next frame pair.
 =======================  ============================================================================
 
 A register reset that falls while a transfer is in flight cannot corrupt the
-core, because the register side's data register and toggle are cleared
-together and the core takes data only two core edges after it sees the toggle
-change. The data it then takes is the reset value, which is sent again by the
-transfer that follows.
+core. The reset clears the toggle but not the data register, so whichever
+toggle edges the core's synchronizer sees, each load takes the word of that
+transfer, which is still held. The core therefore ends with either the word it
+had or the word sent, never a mix, and the reset values follow in the transfer
+after the reset ends. In the same way a core reset that falls while a status
+transfer is in flight leaves the register side with either the old snapshot or
+the counts sent, and the snapshots read 0 once the core's reset has reached
+the register side.
 
 =========  ==========  =======================================  ========================
 mode       SDC         clocks                                   case analysis
@@ -629,8 +642,8 @@ The RTL was frozen as of commit 374f05a. The outline below was derived from
 that RTL's scan-replaced netlist and is fixed with it. A later change to the
 RTL goes through the late-change flow, as a patch applied to a copy.
 
-One timing change was made to the base RTL itself after the freeze, in
-commit 36573a6, because both revisions need it. The whole sign-off of the
+Two changes were made to the base RTL itself after the freeze, because both
+revisions need them. The first, in commit 36573a6, is a timing change. The whole sign-off of the
 routed design failed setup at the slow corner by 0.73 to 0.92 ns on 94 to
 108 endpoints (runs record, F4a and F4). Every failing path ran from the
 candidate generator's slot counter and slot fields, round the west stack, to
@@ -641,6 +654,16 @@ adds 68 flip-flops, and synthesis gives 28,460 cells against 28,390 before.
 After scan replacement the flip-flops should add about 4,400 um2, which
 takes the cell and macro area from 52% to about 52.2% of the notched core
 area, so the outline stays as derived.
+
+The second, in commit 9160172, mends two faults of function. Without a pause
+between frame pairs, the next pair's eye row 0 could overwrite the vectors of
+eye row 44 before they were checked (see Block rows and the cross-check), so
+the estimator now waits for eye row 44 before it starts eye row 0. A reset of
+one clock domain could clear a crossing's data register while the other
+domain loaded it (see Clocks, resets and modes), so those two registers now
+have no reset. The change adds two terms to one comparison and takes the
+reset off 116 flip-flops, so it adds no flip-flop and leaves the outline as
+derived.
 
 Floorplan
 ---------
@@ -663,7 +686,10 @@ bounding box                            3,176,764 um2
 notch, upper right (snapped outward)    788.64 x 567.00 um
 ======================================  ===================
 
-The core fills the die. Sign-off measures utilization on the bounding box,
+The core is inset from the die by 3.84 um at the left and right and by
+7.56 um at the bottom and top (Integration notes, Outline and pins), so the
+cell and macro area is about 52.7% of the notched core area, not the 52% of
+the table. Sign-off measures utilization on the bounding box,
 so the project's floorplan check measures it on the notched area. The notch
 is snapped outward to the site and row grid, so that it is at least 35% of
 the die's built width (788.59 um) and 40% of its built height (563.98 um).

@@ -98,13 +98,13 @@ reason = "the register reset pin is asserted at once and released through the re
 scheme = "qualified"
 from = ["u_handshake_sync.config_source[*]_reg"]
 to = ["u_handshake_sync.check_config[*]_reg"]
-reason = "the configuration word is held by the register side until acknowledged, and the core loads it when the synchronized request toggle changes"
+reason = "the register side loads the configuration word only at the edge that flips the request toggle and, having no reset, holds it until the next transfer starts; the core loads it when the synchronized toggle changes"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_handshake_sync.status_source[*]_reg"]
 to = ["u_handshake_sync.snapshot_block_count[*]_reg", "u_handshake_sync.snapshot_frame_count[*]_reg", "u_handshake_sync.snapshot_held_cycles[*]_reg", "u_handshake_sync.snapshot_work_cycles[*]_reg"]
-reason = "the status words are held by the core until acknowledged, and the register side loads them when the synchronized status toggle changes"
+reason = "the core loads the status words only at the edge that flips the status toggle and, having no reset, holds them until the next transfer starts; the register side loads them when the synchronized toggle changes"
 
 # Port bits that the interface specification fixes or reserves
 # Register bits that synthesis folds
