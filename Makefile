@@ -163,10 +163,10 @@ sram-lead:
 flow-count: $(COUNT_INPUT)
 	@FRC_INPUT=$< $(OPENROAD) -no_splash -exit -no_init scripts/count_cells.tcl
 
-# CI: sources and bench of both revisions, the loop check, the flow through
+# CI: sources and bench of both revisions, the loop and crossing checks, the flow through
 # scan stitching with its checks, the checks on broken inputs, and the early
 # sign-off
-ci: bench-signoff bench-signoff-eco loop-check ci-flow flow-test early-signoff
+ci: bench-signoff bench-signoff-eco loop-check crossing-check ci-flow flow-test early-signoff
 
 # ----------------------------------------------------------------------------
 # Back end
@@ -283,14 +283,14 @@ timing-summary:
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-own scan-sim xcheck loop-check
+.PHONY: check-own scan-sim xcheck loop-check crossing-check
 
 OWN_BUILD ?= build/sc
 SCAN_DB ?= $(FLOW_BUILD)/6_stitch.odb
 SCAN_NETLIST ?= $(OWN_BUILD)/stitched.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/reports/6_stitch/chains.txt
 
-check-own: xcheck scan-sim loop-check
+check-own: xcheck scan-sim loop-check crossing-check
 
 # Shift through every chain of a netlist, then through two broken copies
 # The database is read as it stands and never made from here, so that this
@@ -365,6 +365,84 @@ loop-check:
 	  exit 1; \
 	fi
 	@echo "loop check PASS"
+
+# Crossing data registers through resets in flight, in RTL simulation, then
+# on a copy with their asynchronous clears put back, which must be caught
+# The probe reaches inside the design, as the loop probe does. Set
+# CROSSING_SYNC to run it on another copy of rtl/handshake_sync.v.
+CROSSING_BUILD = $(OWN_BUILD)/crossing
+CROSSING_TESTS ?= domain_reset core_reset random
+CROSSING_BAD_TEST = domain_reset
+CROSSING_SYNC ?= rtl/handshake_sync.v
+CROSSING_PATCH = tests/cases/crossing_reset.patch
+CROSSING_SOURCES = $(LOOP_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(LOOP_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(filter-out rtl/handshake_sync.v,$(LOOP_RTL)) tb/frc_interp_tb.sv tb/frc_interp_crossing_tb.sv
+CROSSING_VERILATOR = verilator $(LOOP_FLAGS) --cc --main --exe --prefix Vcrossing --top-module frc_interp_crossing_tb -o crossing
+CROSSING_SUMMARY = s/^crossing probe: \([0-9]*\) config_source loads, \([0-9]*\) status_source loads, [0-9]* register resets (\([0-9]*\) in flight), [0-9]* core resets (\([0-9]*\) in flight), \([0-9]*\) violations .*/\1 \2 \3 \4 \5/p
+
+crossing-check:
+	@test -n "$(LOOP_RTL)" || { echo "error: no RTL files read from design.json"; echo "crossing check FAIL"; exit 1; }
+	@for tool in verilator patch timeout; do \
+	  command -v $$tool > /dev/null || { echo "error: no $$tool"; echo "crossing check FAIL"; exit 1; }; \
+	done
+	@for file in $(CROSSING_SOURCES) $(CROSSING_SYNC) rtl/handshake_sync.v $(CROSSING_PATCH); do \
+	  test -f $$file || { echo "error: no $$file"; echo "crossing check FAIL"; exit 1; }; \
+	done
+
+# Build the probe on the crossings, then on the patched copy
+	@rm -rf $(CROSSING_BUILD)
+	@mkdir -p $(CROSSING_BUILD)/patched
+	@echo "== crossing bench on $(CROSSING_SYNC) in $(CROSSING_BUILD)/sync"
+	@$(CROSSING_VERILATOR) --Mdir $(CROSSING_BUILD)/sync $(CROSSING_SOURCES) $(CROSSING_SYNC) > $(CROSSING_BUILD)/sync.log 2>&1 && \
+	  $(MAKE) -s -C $(CROSSING_BUILD)/sync -f Vcrossing.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(CROSSING_BUILD)/sync.log 2>&1 || \
+	  { tail -20 $(CROSSING_BUILD)/sync.log; echo "error: crossing bench build failed"; echo "crossing check FAIL"; exit 1; }
+	@echo "== $(CROSSING_PATCH) on a copy of rtl/handshake_sync.v in $(CROSSING_BUILD)/patched"
+	@patch -s -o - rtl/handshake_sync.v < $(CROSSING_PATCH) > $(CROSSING_BUILD)/patched/handshake_sync.v 2> $(CROSSING_BUILD)/patch.log || \
+	  { cat $(CROSSING_BUILD)/patch.log; echo "error: $(CROSSING_PATCH) does not apply"; echo "crossing check FAIL"; exit 1; }
+	@$(CROSSING_VERILATOR) --Mdir $(CROSSING_BUILD)/patched $(CROSSING_SOURCES) $(CROSSING_BUILD)/patched/handshake_sync.v \
+	  > $(CROSSING_BUILD)/patched.log 2>&1 && \
+	  $(MAKE) -s -C $(CROSSING_BUILD)/patched -f Vcrossing.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(CROSSING_BUILD)/patched.log 2>&1 || \
+	  { tail -20 $(CROSSING_BUILD)/patched.log; echo "error: patched crossing bench build failed"; echo "crossing check FAIL"; exit 1; }
+
+# Run each test, counting the resets that met a transfer in flight
+	@status=0; register=0; core=0; \
+	for test in $(CROSSING_TESTS); do \
+	  echo "== $$test"; \
+	  log=$(CROSSING_BUILD)/$$test.log; \
+	  timeout 300 $(CROSSING_BUILD)/sync/crossing +test=$$test +seed=1 > $$log 2>&1; code=$$?; \
+	  grep -E "^crossing probe: \[.*(reset [0-9]|loaded)|crossing probe: .*_source changed|^crossing probe: [0-9]|^BENCH" $$log; \
+	  set -- $$(sed -n '$(CROSSING_SUMMARY)' $$log); \
+	  if [ $$code -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log || [ $$# -ne 5 ]; then \
+	    echo "error: $$test failed (exit $$code, $$# of 5 summary figures read), see $$log"; status=1; \
+	  elif [ $$1 -eq 0 ] || [ $$2 -eq 0 ] || [ $$5 -ne 0 ]; then \
+	    echo "error: $$test: $$1 config_source loads, $$2 status_source loads, $$5 violations, see $$log"; status=1; \
+	  else \
+	    register=$$((register + $$3)); core=$$((core + $$4)); \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ] && [ $$register -eq 0 ]; then \
+	  echo "error: no register reset fell while a configuration transfer was in flight"; status=1; \
+	fi; \
+	if [ $$status -eq 0 ] && [ $$core -eq 0 ]; then \
+	  echo "error: no core reset fell while a status transfer was in flight"; status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "crossing check FAIL"; fi; \
+	exit $$status
+
+# Run one test on the patched copy, where both registers must be caught
+	@test=$(CROSSING_BAD_TEST); \
+	echo "== $$test with the asynchronous clears put back, must fail"; \
+	log=$(CROSSING_BUILD)/$${test}_patched.log; \
+	timeout 300 $(CROSSING_BUILD)/patched/crossing +test=$$test +seed=1 > $$log 2>&1; code=$$?; \
+	grep -E "crossing probe: .*_source changed .*in flight|^crossing probe: [0-9]|^BENCH (PASS|FAIL [0-9]+ errors)" $$log; \
+	if [ $$code -ne 0 ] || ! grep -q "^BENCH FAIL [0-9]* errors" $$log \
+	   || ! grep -q "crossing probe: config_source changed .* with the transfer in flight" $$log \
+	   || ! grep -q "crossing probe: status_source changed .* with the transfer in flight" $$log; then \
+	  echo "error: the patched copy was not caught on both data registers (exit $$code), see $$log"; \
+	  echo "crossing check FAIL"; \
+	  exit 1; \
+	fi
+	@echo "crossing check PASS"
 
 # ----------------------------------------------------------------------------
 # Late change
