@@ -25,12 +25,12 @@ sdc = ["constraints/frc_interp_shift.sdc"]
 mode = "func"
 workload = "test=workload,seed=1"
 
-# Power at the specification's workload: run T18's 43.21 mW (the base's
+# Power at the specification's workload: run C15's 42.99 mW (the base's
 # sign-off workload and parasitics) plus 2%, so that a later change cannot
 # give back the clock power recovered for release 1.2 unseen.
 [[goal]]
 figure = "power_mw"
-max = 44.07
+max = 43.84
 
 # Scan, stitched after placement
 [[inserted]]
