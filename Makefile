@@ -221,8 +221,10 @@ $(FLOW_BUILD)/frc_interp_routed.png: $(FLOW_GDS) flow/picture_routed.py
 	  { tail -20 $(FLOW_BUILD)/logs/picture_routed.log; exit 1; }
 	@grep "^picture: " $(FLOW_BUILD)/logs/picture_routed.log
 
-# Hand-off views, one session a corner
-HANDOFF_INPUTS = flow/views.tcl scripts/pin_order.tcl $(FLOW_INPUTS) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC)
+# Hand-off views, one session a corner, and each mode's constraints as
+# write_sdc resolves them on the final database
+HANDOFF_INPUTS = flow/views.tcl flow/handoff_sdc.tcl scripts/pin_order.tcl $(FLOW_INPUTS) $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC)
+HANDOFF_MODES = func:$(FRC_FUNC_SDC) shift:$(FRC_SHIFT_SDC)
 $(FLOW_BUILD)/stamps/handoff: $(FLOW_FINAL)/$(DESIGN_NAME).odb FORCE
 	@FRC_THREADS=$(FLOW_THREADS) $(STAMP) $@ $< $(HANDOFF_INPUTS) $(FLOW_FINAL)/$(DESIGN_NAME).v \
 	  $(foreach corner,$(CORNERS),$(FLOW_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(FLOW_BUILD)/reports/6_stitch/chains.txt +FRC_THREADS
@@ -236,7 +238,18 @@ $(FLOW_HANDOFF)/$(DESIGN_NAME).lef: $(FLOW_BUILD)/stamps/handoff
 	    { tail -20 $(FLOW_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	  grep -h "^== " $(FLOW_BUILD)/logs/views_$$corner.log; \
 	done
-	@cp $(FLOW_FINAL)/$(DESIGN_NAME).v $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl $(FLOW_HANDOFF)/
+	@for pair in $(HANDOFF_MODES); do \
+	  mode=$${pair%%:*}; \
+	  SDC_FILE=$${pair#*:} FRC_MODE=$$mode FRC_INPUT=$(FLOW_FINAL)/$(DESIGN_NAME).odb FRC_FINAL=$(FLOW_FINAL) \
+	    FRC_OUTPUT=$(FLOW_HANDOFF)/$(DESIGN_NAME)_$$mode.sdc \
+	    $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init flow/handoff_sdc.tcl > $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log; exit 1; }; \
+	  grep -h "^== " $(FLOW_BUILD)/logs/handoff_sdc_$$mode.log; \
+	done
+
+# Drop the common constraints file that earlier hand-offs held
+	@rm -f $(FLOW_HANDOFF)/frc_interp_common.tcl
+	@cp $(FLOW_FINAL)/$(DESIGN_NAME).v $(FLOW_HANDOFF)/
 	@cp $(foreach corner,$(CORNERS),$(FLOW_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(FLOW_HANDOFF)/
 	@cp $(FLOW_BUILD)/reports/6_stitch/chains.txt $(FLOW_HANDOFF)/
 	@FRC_INPUT=$(FLOW_FINAL)/$(DESIGN_NAME).odb FRC_OUTPUT=$(FLOW_HANDOFF)/$(DESIGN_NAME).pins \
@@ -283,14 +296,14 @@ timing-summary:
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-own scan-sim xcheck loop-check crossing-check
+.PHONY: check-own scan-sim xcheck loop-check crossing-check handoff-sdc-check
 
 OWN_BUILD ?= build/sc
 SCAN_DB ?= $(FLOW_BUILD)/6_stitch.odb
 SCAN_NETLIST ?= $(OWN_BUILD)/stitched.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/reports/6_stitch/chains.txt
 
-check-own: xcheck scan-sim loop-check crossing-check
+check-own: xcheck scan-sim loop-check crossing-check handoff-sdc-check
 
 # Shift through every chain of a netlist, then through two broken copies
 # The database is read as it stands and never made from here, so that this
@@ -304,6 +317,18 @@ scan-sim:
 	  { tail -5 $(OWN_BUILD)/write_netlist.log; echo "scan shift FAIL"; exit 1; }
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build $(OWN_BUILD)/scan
 	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --build $(OWN_BUILD)/scan --self-test
+
+# Load each mode's hand-off constraints from a copy of the hand-off folder,
+# then broken constraints that must fail
+# The folder is read as it stands and never made from here. The copy is
+# loaded in sta with an empty environment, as an integrator would load it,
+# and with the slow Liberty that the flow and sign-off time the block with.
+HANDOFF_SDC_FOLDER ?= $(FLOW_HANDOFF)
+HANDOFF_SDC_LIBERTY = $(FRC_SLOW_LIBS)
+
+handoff-sdc-check:
+	@FRC_LIBERTY="$(HANDOFF_SDC_LIBERTY)" FRC_MODES="$(foreach pair,$(HANDOFF_MODES),$(firstword $(subst :, ,$(pair))))" \
+	  FRC_THREADS=$(FLOW_THREADS) sh scripts/handoff_sdc/check.sh $(HANDOFF_SDC_FOLDER) $(OWN_BUILD)/handoff_sdc
 
 # Control outputs after reset in four-state RTL simulation
 xcheck:

@@ -17,8 +17,8 @@ file                            contents
 ``frc_interp.v``                final netlist without fill
 ``frc_interp_slow.spef``,       extracted parasitics of each corner
 ``frc_interp_fast.spef``
-``frc_interp_func.sdc``,        constraints of each mode, with
-``frc_interp_shift.sdc``        ``frc_interp_common.tcl``
+``frc_interp_func.sdc``,        constraints of each mode, resolved on the
+``frc_interp_shift.sdc``        final database (see Constraints)
 ``frc_interp.pins``             pin order: edge, order, layer and centre of
                                 every pin, written from the final database by
                                 ``scripts/pin_order.tcl``
@@ -35,7 +35,7 @@ Revisions
 The base revision keeps a block that fails the left-right check on its
 prior-frame disparity and marks it low-confidence. The late change labels
 such a block occluded, covering or uncovering and gives it the vector of
-its farther horizontal neighbour (doc/plan.rst, Late change: occlusion
+its farther horizontal neighbour (design plan, Late change: occlusion
 rule). The two share every port, pin and timing budget, so the chip can
 take either without other changes. Bits 28:27 of a finished vector and of
 a checked-vector word read 0 in the base and carry the label in the late
@@ -112,8 +112,41 @@ and mode from the sign-off run that it names.
 
 Both resets cross into the block asynchronously. The configuration and
 status words cross between ``clk_reg`` and ``clk_core`` by toggle
-handshakes with two-flop synchronizers (doc/interface.rst), so the chip
-needs no constraint between the two clocks beyond the block's own SDC.
+handshakes with two-flop synchronizers (Interface specification, Register
+port), so the chip needs no constraint between the two clocks beyond the
+block's own SDC.
+
+Constraints
+-----------
+
+Each mode's SDC is written by ``write_sdc`` from the final database, after
+the mode's constraints are read with the clock tree propagated and the
+parasitics of both corners in place. It sources no other file, so you can
+load it from the hand-off folder alone. Read the Liberty of a corner (the
+kit's standard cells and the SRAM macro), read ``frc_interp.v``, link
+``frc_interp``, read that corner's SPEF if you want timing, and then read
+the SDC. Its first line names the database and the mode that it was
+written from.
+
+The SDC holds the clocks with their uncertainties, the derates, the port
+drivers and loads, the case analysis of the mode on ``scan_en`` and
+``scan_mode``, the port delays and the bounds on the resets and crossings.
+Every port delay is given against a reference pin (``-reference_pin``),
+the clock pin of the register nearest the mean clock arrival at both
+corners, so the budgets follow the insertion of the tree in your session.
+The block's own sign-off chooses that register at each corner separately,
+which moves the slack of a port path by a few picoseconds.
+
+``make handoff-sdc-check`` loads each mode's SDC from a copy of the
+hand-off folder in an empty environment, with the slow Liberty and the slow
+SPEF, and reports the clocks and the ports with a delay. The same check
+runs on the late change's folder in ``make eco-check``.
+
+The block is timed with revision 0.1.3 of the standard-cell Liberty, the
+copy that the flow's platform carries. The kit in ``$PDK_ROOT`` carries
+revision 0.1.4, whose slow corner reads about 0.1 ns slower on the block's
+worst setup path (run C15: +0.072 ns with 0.1.3, -0.036 ns with 0.1.4).
+Time the block with the revision that the chip is signed off with.
 
 Scan
 ----

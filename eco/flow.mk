@@ -36,7 +36,7 @@ export FRC_ECO_LEAF_WINDOW = 0.15
 ECO_BASE_STAMP = $(ECO_BUILD)/stamps/base
 
 .PHONY: eco eco-synth eco-leaves eco-plan eco-place eco-route eco-repair eco-final eco-gds eco-handoff eco-frozen eco-frozen-test
-.PHONY: eco-scan eco-check eco-signoff eco-clean
+.PHONY: eco-scan eco-handoff-sdc eco-check eco-signoff eco-clean
 
 eco: eco-handoff eco-gds eco-frozen
 
@@ -185,7 +185,17 @@ $(ECO_HANDOFF)/$(DESIGN_NAME).lef: $(ECO_FINAL)/$(DESIGN_NAME).odb $(ECO_BUILD)/
 	    { tail -20 $(ECO_BUILD)/logs/views_$$corner.log; exit 1; }; \
 	  grep -h "^== " $(ECO_BUILD)/logs/views_$$corner.log; \
 	done
-	@cp $(ECO_FINAL)/$(DESIGN_NAME).v $(FRC_FUNC_SDC) $(FRC_SHIFT_SDC) constraints/frc_interp_common.tcl $(ECO_HANDOFF)/
+	@for pair in $(HANDOFF_MODES); do \
+	  mode=$${pair%%:*}; \
+	  SDC_FILE=$${pair#*:} FRC_MODE=$$mode FRC_INPUT=$(ECO_FINAL)/$(DESIGN_NAME).odb FRC_FINAL=$(ECO_FINAL) \
+	    FRC_OUTPUT=$(ECO_HANDOFF)/$(DESIGN_NAME)_$$mode.sdc $(ECO_OPENROAD) flow/handoff_sdc.tcl \
+	    > $(ECO_BUILD)/logs/handoff_sdc_$$mode.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/handoff_sdc_$$mode.log; exit 1; }; \
+	  grep -h "^== " $(ECO_BUILD)/logs/handoff_sdc_$$mode.log; \
+	done
+
+# Drop the common constraints file that earlier hand-offs held
+	@rm -f $(ECO_HANDOFF)/frc_interp_common.tcl
+	@cp $(ECO_FINAL)/$(DESIGN_NAME).v $(ECO_HANDOFF)/
 	@cp $(foreach corner,$(CORNERS),$(ECO_FINAL)/$(DESIGN_NAME)_$(corner).spef) $(ECO_HANDOFF)/
 	@cp $(ECO_CHAINS) $(ECO_HANDOFF)/
 	@FRC_INPUT=$(ECO_FINAL)/$(DESIGN_NAME).odb FRC_OUTPUT=$(ECO_HANDOFF)/$(DESIGN_NAME).pins \
@@ -207,7 +217,11 @@ eco-scan: $(ECO_FINAL)/$(DESIGN_NAME).odb
 	@$(MAKE) --no-print-directory scan-sim SCAN_DB=$< SCAN_CHAINS=$(ECO_CHAINS) OWN_BUILD=$(ECO_BUILD)/own \
 	  SCAN_NETLIST=$(ECO_BUILD)/own/final.v
 
-eco-check: eco-frozen eco-frozen-test eco-scan
+# Hand-off constraints of the late change
+eco-handoff-sdc: $(ECO_HANDOFF)/$(DESIGN_NAME).lef
+	@$(MAKE) --no-print-directory handoff-sdc-check HANDOFF_SDC_FOLDER=$(ECO_HANDOFF) OWN_BUILD=$(ECO_BUILD)/own
+
+eco-check: eco-frozen eco-frozen-test eco-scan eco-handoff-sdc
 
 # Sign-off of the late change
 eco-signoff: eco

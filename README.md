@@ -229,7 +229,7 @@ Make `build/` a link to a folder under /var/cache before you run anything.
 | `make eco` | the late change on the base's final database, to GDS and hand-off views in `build/eco_flow` |
 | `make timing-summary` | the timing summary of a finished sign-off run (`SUMMARY_SIGNOFF`, `SUMMARY_REVISION`, `SUMMARY_RUN`) |
 | `make flow-routed-picture` | the routed picture from the GDS |
-| `make check-own` | the project's own checks: scan shift through every chain, four-state reset simulation, the loop check |
+| `make check-own` | the project's own checks: scan shift through every chain, four-state reset simulation, the loop check, the hand-off constraint load |
 | `make sram-lead` | the SRAM clock lead on the mean of each macro's own input and output registers, on the final slow parasitics |
 | `make flow-outline`, `make flow-count`, `make power-sources` | the derived outline, the placed instance count, and the supply feed points |
 
@@ -244,6 +244,9 @@ what it doesn't measure:
   output may be unknown after both resets;
 - `scripts/check_floorplan.tcl` and `flow/check_constraints.tcl`: the
   floorplan and constraint checks in CI;
+- `scripts/handoff_sdc`: loads each mode's hand-off SDC in sta from a copy
+  of the hand-off folder with the kit's Liberty, and fails on an error, an
+  unmatched name or a file read from outside the copy;
 - `scripts/count_cells.tcl`: the placed instance count against the
   specification's estimate of 32,000.
 
