@@ -163,10 +163,10 @@ sram-lead:
 flow-count: $(COUNT_INPUT)
 	@FRC_INPUT=$< $(OPENROAD) -no_splash -exit -no_init scripts/count_cells.tcl
 
-# CI: sources and bench of both revisions, the loop and crossing checks, the flow through
-# scan stitching with its checks, the checks on broken inputs, and the early
-# sign-off
-ci: bench-signoff bench-signoff-eco loop-check crossing-check ci-flow flow-test early-signoff
+# CI: sources and bench of both revisions, the loop, crossing and join checks,
+# the flow through scan stitching with its checks, the checks on broken
+# inputs, and the early sign-off
+ci: bench-signoff bench-signoff-eco loop-check crossing-check join-check ci-flow flow-test early-signoff
 
 # ----------------------------------------------------------------------------
 # Back end
@@ -296,14 +296,14 @@ timing-summary:
 # Own checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-own scan-sim xcheck loop-check crossing-check handoff-sdc-check
+.PHONY: check-own scan-sim xcheck loop-check crossing-check join-check handoff-sdc-check
 
 OWN_BUILD ?= build/sc
 SCAN_DB ?= $(FLOW_BUILD)/6_stitch.odb
 SCAN_NETLIST ?= $(OWN_BUILD)/stitched.v
 SCAN_CHAINS ?= $(FLOW_BUILD)/reports/6_stitch/chains.txt
 
-check-own: xcheck scan-sim loop-check crossing-check handoff-sdc-check
+check-own: xcheck scan-sim loop-check crossing-check join-check handoff-sdc-check
 
 # Shift through every chain of a netlist, then through two broken copies
 # The database is read as it stands and never made from here, so that this
@@ -468,6 +468,95 @@ crossing-check:
 	  exit 1; \
 	fi
 	@echo "crossing check PASS"
+
+# Two frame pairs back to back on both revisions, then on a start rule it must catch
+# The sign-off bench and its cases are left as they are, so a patched copy of
+# the bench reads the joined case from its own folder. The workload keeps its
+# test name, so that its rate figures and checks stay those of the sign-off.
+JOIN_BUILD = $(OWN_BUILD)/join
+JOIN_PATCH = tb/frc_interp_tb_join.patch
+JOIN_BAD_PATCH = tests/cases/join_row_limit.patch
+JOIN_CASES = tests/cases/join
+JOIN_BLOCK_LIMIT = 48
+JOIN_PAIR_LIMIT = 1.0
+JOIN_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_eco.json"))["files"]))')
+JOIN_BAD_RTL = $(patsubst rtl/candidate_gen.v,$(JOIN_BUILD)/bad/candidate_gen.v,$(LOOP_RTL))
+JOIN_SRAM = $(LOOP_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(LOOP_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+JOIN_RUN = +test=workload +seed=1 +cases=$(JOIN_CASES)
+
+# Build the patched bench on one set of RTL: name, files
+define join_build
+echo "== build $(1)"; \
+mkdir -p $(JOIN_BUILD)/$(1); \
+verilator $(LOOP_FLAGS) --cc --main --exe --prefix Vjoin --top-module frc_interp_tb -o bench \
+  --Mdir $(JOIN_BUILD)/$(1)/obj $(JOIN_SRAM) $(2) $(JOIN_BUILD)/frc_interp_tb.sv > $(JOIN_BUILD)/$(1)/build.log 2>&1 && \
+  $(MAKE) -s -C $(JOIN_BUILD)/$(1)/obj -f Vjoin.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(JOIN_BUILD)/$(1)/build.log 2>&1 || \
+  { tail -20 $(JOIN_BUILD)/$(1)/build.log; echo "error: $(1) bench build failed"; echo "join check FAIL"; exit 1; }
+endef
+
+join-check: eco-rtl
+	@test -n "$(LOOP_RTL)" && test -n "$(JOIN_ECO_RTL)" || \
+	  { echo "error: no RTL files read from design.json or design_eco.json"; echo "join check FAIL"; exit 1; }
+	@for tool in verilator patch python3; do \
+	  command -v $$tool > /dev/null || { echo "error: no $$tool"; echo "join check FAIL"; exit 1; }; \
+	done
+	@for file in $(JOIN_SRAM) $(LOOP_RTL) $(JOIN_ECO_RTL) tb/frc_interp_tb.sv $(JOIN_PATCH) $(JOIN_BAD_PATCH) \
+	  $(JOIN_CASES)/workload.hex $(JOIN_CASES)/eco/workload.hex; do \
+	  test -f $$file || { echo "error: no $$file"; echo "join check FAIL"; exit 1; }; \
+	done
+
+# Patch copies of the bench and of the candidate generator
+# Patch refuses to write through a symbolic link such as build, so each copy
+# goes to standard output.
+	@echo "== joined bench in $(JOIN_BUILD)"
+	@rm -rf $(JOIN_BUILD)
+	@mkdir -p $(JOIN_BUILD)/bad
+	@patch -s --batch --forward --fuzz=0 --reject-file=- -o - tb/frc_interp_tb.sv < $(JOIN_PATCH) \
+	  > $(JOIN_BUILD)/frc_interp_tb.sv || \
+	  { echo "error: $(JOIN_PATCH) does not apply to tb/frc_interp_tb.sv"; echo "join check FAIL"; exit 1; }
+	@patch -s --batch --forward --fuzz=0 --reject-file=- -o - rtl/candidate_gen.v < $(JOIN_BAD_PATCH) \
+	  > $(JOIN_BUILD)/bad/candidate_gen.v || \
+	  { echo "error: $(JOIN_BAD_PATCH) does not apply to rtl/candidate_gen.v"; echo "join check FAIL"; exit 1; }
+
+# Build on the base, the late change and the old start rule
+	@$(call join_build,base,$(LOOP_RTL))
+	@$(call join_build,eco,$(JOIN_ECO_RTL))
+	@$(call join_build,bad,$(JOIN_BAD_RTL))
+
+# Run the workload on both revisions against the rate limits
+	@status=0; \
+	for rule in base eco; do \
+	  echo "== workload of joined frame pairs, $$rule rule"; \
+	  log=$(JOIN_BUILD)/$$rule/workload.log; \
+	  timeout 300 $(JOIN_BUILD)/$$rule/obj/bench $(JOIN_RUN) +rule=$$rule > $$log 2>&1; code=$$?; \
+	  grep -E "^FIGURE|^BENCH" $$log | head -12; \
+	  blocks=$$(sed -n 's/^FIGURE block_cycles \([0-9.]*\)$$/\1/p' $$log); \
+	  pairs=$$(sed -n 's/^FIGURE pixel_pair_cycles \([0-9.]*\)$$/\1/p' $$log); \
+	  if [ $$code -ne 0 ] || ! grep -qx "BENCH PASS" $$log || grep -q "BENCH FAIL" $$log; then \
+	    echo "error: $$rule run failed (exit $$code), see $$log"; status=1; \
+	  elif [ -z "$$blocks" ] || [ -z "$$pairs" ]; then \
+	    echo "error: $$rule run printed no block_cycles or pixel_pair_cycles figure, see $$log"; status=1; \
+	  elif ! awk -v value=$$blocks -v limit=$(JOIN_BLOCK_LIMIT) 'BEGIN { exit !(value <= limit) }'; then \
+	    echo "error: $$rule block_cycles $$blocks over $(JOIN_BLOCK_LIMIT)"; status=1; \
+	  elif ! awk -v value=$$pairs -v limit=$(JOIN_PAIR_LIMIT) 'BEGIN { exit !(value <= limit) }'; then \
+	    echo "error: $$rule pixel_pair_cycles $$pairs over $(JOIN_PAIR_LIMIT)"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "join check FAIL"; fi; \
+	exit $$status
+
+# Run the base workload on the old start rule, which must fail at eye row 44
+	@echo "== workload of joined frame pairs on $(JOIN_BAD_PATCH), must fail"
+	@log=$(JOIN_BUILD)/bad/workload.log; \
+	timeout 300 $(JOIN_BUILD)/bad/obj/bench $(JOIN_RUN) +rule=base > $$log 2>&1; code=$$?; \
+	grep -E "eye row 44: [0-9]+ of|^BENCH (PASS|FAIL [0-9]+ errors|FAIL too many errors)" $$log; \
+	if [ $$code -eq 124 ] || grep -q "^BENCH PASS" $$log || \
+	  ! grep -qE "finished vectors of frame pair 0 eye row 44: [0-9]+ of [0-9a-z ]+ differ from the model" $$log; then \
+	  echo "error: no eye row 44 failure on the old start rule (exit $$code), see $$log"; \
+	  echo "join check FAIL"; \
+	  exit 1; \
+	fi
+	@echo "join check PASS"
 
 # ----------------------------------------------------------------------------
 # Late change

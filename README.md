@@ -207,6 +207,11 @@ with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
   configurations, `signoff/frc_interp.toml` and `signoff/frc_interp_eco.toml`
   (the late change's patched RTL, made by `make eco-rtl`);
 - `make loop-check`, the spatial-candidate loop measured on two bench runs;
+- `make crossing-check`, the crossing data registers through a reset of
+  each domain with its transfer in flight;
+- `make join-check`, the sustained workload on two frame pairs joined back
+  to back, on both revisions and on the old eye row start rule (three bench
+  builds of about 50 s on three threads and three runs of about 4 s);
 - synthesis and the flow through global placement and scan stitching;
 - the floorplan check (utilization on the notched area, keep-outs, notch
   size, macro gaps, pin sides, macro orientation, chains and routing
@@ -229,7 +234,7 @@ Make `build/` a link to a folder under /var/cache before you run anything.
 | `make eco` | the late change on the base's final database, to GDS and hand-off views in `build/eco_flow` |
 | `make timing-summary` | the timing summary of a finished sign-off run (`SUMMARY_SIGNOFF`, `SUMMARY_REVISION`, `SUMMARY_RUN`) |
 | `make flow-routed-picture` | the routed picture from the GDS |
-| `make check-own` | the project's own checks: scan shift through every chain, four-state reset simulation, the loop check, the hand-off constraint load |
+| `make check-own` | the project's own checks: scan shift through every chain, four-state reset simulation, the loop, crossing and joined workload checks, the hand-off constraint load |
 | `make sram-lead` | the SRAM clock lead on the mean of each macro's own input and output registers, on the final slow parasitics |
 | `make flow-outline`, `make flow-count`, `make power-sources` | the derived outline, the placed instance count, and the supply feed points |
 
@@ -244,9 +249,24 @@ what it doesn't measure:
   output may be unknown after both resets;
 - `scripts/check_floorplan.tcl` and `flow/check_constraints.tcl`: the
   floorplan and constraint checks in CI;
+- `make crossing-check`: a probe around the bench
+  (`tb/frc_interp_crossing_tb.sv`) that resets each clock domain while its
+  crossing is in flight and fails when `config_source` or `status_source`
+  changes anywhere but at the edge that starts its transfer. It must also
+  catch a copy of the RTL with their asynchronous clears put back
+  (`tests/cases/crossing_reset.patch`);
+- `make join-check`: the workload test of a patched copy of the sign-off
+  bench (`tb/frc_interp_tb_join.patch`) on the joined case in
+  `tests/cases/join`, which `python3 model/frc_model.py --join` writes. A
+  whole frame pair runs with no pause, and the next pair's columns 0 to 15
+  ride on its blocks 7184 to 7199. The next pair's temporal 1 of block K is
+  offered as soon as finished vector K is out. Both revisions must pass with
+  `block_cycles` at most 48 and `pixel_pair_cycles` at most 1.0, and the base
+  must fail at eye row 44 on the start rule that
+  `tests/cases/join_row_limit.patch` puts back;
 - `scripts/handoff_sdc`: loads each mode's hand-off SDC in sta from a copy
-  of the hand-off folder with the kit's Liberty, and fails on an error, an
-  unmatched name or a file read from outside the copy;
+  of the hand-off folder with the slow Liberty that sign-off uses, and fails
+  on an error, an unmatched name or a file read from outside the copy;
 - `scripts/count_cells.tcl`: the placed instance count against the
   specification's estimate of 32,000.
 
