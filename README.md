@@ -194,8 +194,9 @@ Open:
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus and KLayout,
-with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make` and
-`python3` where they are missing and checks that the rest is present.
+with the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run` installs `make`,
+`python3` and `patch` where they are missing and checks that the rest is
+present.
 
 ## Test command
 
