@@ -93,7 +93,7 @@ freeze), so both revisions carry the fix.
 =====  ========  ==============================================================  ===============================================================  ==========================================
 id     severity  failing case                                                    fix                                                              covered by
 =====  ========  ==============================================================  ===============================================================  ==========================================
-F1     serious   Without a pause between frame pairs, the next pair's eye row 0  The estimator starts eye row 0 only after eye row 44 of the      ``test=workload``
+F1     serious   Without a pause between frame pairs, the next pair's eye row 0  The estimator starts eye row 0 only after eye row 44 of the      ``make join-check``
                  started once eye row 43 was checked and wrote its winners into  pair before has been checked in both eyes, and counts the wait
                  the half that eye row 44 still held, because 45 eye rows make   as held.
                  eye row 0 and eye row 44 share a half. All 160 finished

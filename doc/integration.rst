@@ -72,9 +72,10 @@ north to south, VDD and VSS each every 75.6 um. Feed them from the chip's
 TopMetal2 straps running east to west. The static drop figures of the
 block assume one TopMetal2 strap of each net every 150 um, VDD and VSS
 alternating 75 um apart, with the first VDD strap 75 um above the block's
-lower edge. At that pitch the block's own static drop is at most 0.106%
-at 43.2 mW (sign-off of run S9, base; the late change gives 0.139% at 43.3 mW). The limit of 3% is shared between the chip and the block
-because their drops add, so a chip grid with a wider pitch must be
+lower edge. At that pitch the block's own static drop is at most 0.129%
+in both revisions, at 42.99 mW for the base and 43.10 mW for the late
+change (sign-off of run S10). The limit of 3% is shared between the chip
+and the block because their drops add, so a chip grid with a wider pitch must be
 checked against the chip's own share.
 
 Clocks and resets
@@ -87,22 +88,22 @@ own synchronizers. The port budgets in the block's SDC count from the mean
 clock arrival at the block's registers, so the chip's timing of a port
 uses the block's Liberty arcs as given.
 
-The figures below are the base's, from the final clock report of run S9
+The figures below are the base's, from the final clock report of run S10
 on extracted parasitics. Use the mean insertion to balance the chip's tree
 to the block, since the port budgets count from it.
 
 ========================  ==========================  ==========================
 figure                    slow corner                 fast corner
 ========================  ==========================  ==========================
-``clk_core`` insertion,   1.386 / 1.664 / 1.992 ns    0.619 / 0.753 / 0.949 ns
+``clk_core`` insertion,   1.360 / 1.656 / 1.958 ns    0.602 / 0.759 / 0.917 ns
 min / mean / max
-``clk_reg`` insertion     0.712 / 0.819 / 0.908 ns    0.300 / 0.355 / 0.386 ns
-farthest port register    0.185 ns from the mean      0.120 ns from the mean
+``clk_reg`` insertion     0.723 / 0.826 / 0.900 ns    0.303 / 0.357 / 0.378 ns
+farthest port register    0.192 ns from the mean      0.120 ns from the mean
 ========================  ==========================  ==========================
 
 The late change keeps the tree. Its mean ``clk_core`` insertion is
-1.684 ns slow and 0.763 ns fast, and its farthest port register lies
-0.185 ns from the mean.
+1.667 ns slow and 0.764 ns fast, and its farthest port register lies
+0.192 ns from the mean.
 
 The input and output delays of the specification apply from that mean:
 3.75 ns for window fill and vectors, 3.0 ns for the reference request and
@@ -155,19 +156,19 @@ Eight chains, seven on ``clk_core`` and one on ``clk_reg``, with
 ``scan_in[i]`` and ``scan_out[i]`` at each end. ``scan_en`` and
 ``scan_mode`` are both held high during shift at 20 MHz. The chains are
 stitched inside placement regions, and the late change adds its 12 new
-registers to chains 1, 4 and 5 beside the registers of the same bus, so
+registers to chains 1, 2, 4 and 5 beside the registers of the same bus, so
 the chain lengths differ between the revisions. Take them from each
-revision's ``chains.txt``. In run S9:
+revision's ``chains.txt``. In run S10:
 
 =====  ===========  ======  ===========
 chain  clock        base    late change
 =====  ===========  ======  ===========
-0      clk_core     1,004   1,004
-1      clk_core     941     946
-2      clk_core     959     959
-3      clk_core     970     970
-4      clk_core     943     949
-5      clk_core     929     930
-6      clk_core     1,007   1,007
+0      clk_core     1,038   1,038
+1      clk_core     940     944
+2      clk_core     929     930
+3      clk_core     959     959
+4      clk_core     955     960
+5      clk_core     931     933
+6      clk_core     1,001   1,001
 7      clk_reg      198     198
 =====  ===========  ======  ===========

@@ -68,41 +68,41 @@ Units
 
 The top ``frc_interp`` holds six units and the shared memories. The parameter
 ``TAPS`` is set once, in the top, to 3, the planned value. The specification
-estimates 32,000 cells. At 3 taps the release run (run S9 in the runs
-record) places 39,127 instances without fill:
+estimates 32,000 cells. At 3 taps the release run (run S10 in the runs
+record) places 39,065 instances without fill:
 
 ==============================================  =======  ======================================
 cells                                           count    added by
 ==============================================  =======  ======================================
-logic and registers                             26,739   synthesis (28,452 cells, of which 1,711
+logic and registers                             26,743   synthesis (28,453 cells, of which 1,708
                                                          buffers and 2 ties that the flow replaces)
-clock gate copies                               403      placement repair, one gate per cluster of
+clock gate copies                               397      placement repair, one gate per cluster of
                                                          up to 24 registers within 120 um
-tie cells                                       1,116    floorplan and scan stitch, shared by
+tie cells                                       1,118    floorplan and scan stitch, shared by
                                                          proximity in the placement repair
-timing buffers                                  7,182    placement repair (6,788), global route
-                                                         (389) and routed repair (24), less 19
-                                                         that detailed placement and the clock
-                                                         stage removed
-clock tree cells                                2,821    clock stage (2,833), less 12 that the
+timing buffers                                  7,221    placement repair (6,808), detailed
+                                                         placement (1), global route (397) and
+                                                         routed repair (30), less 15 that the
+                                                         clock stage removed
+clock tree cells                                2,802    clock stage (2,831), less 29 that the
                                                          balance at global route removed
-hold buffers                                    811      clock stage (537), global route (218)
-                                                         and routed repair (56)
-antenna diodes                                  47       global route (28), detailed route (18)
-                                                         and routed repair (1)
+hold buffers                                    732      clock stage (549), global route (129)
+                                                         and routed repair (54)
+antenna diodes                                  44       global route (25) and detailed route
+                                                         (19)
 SRAM macros                                     8
-total                                           39,127
+total                                           39,065
 ==============================================  =======  ======================================
 
 The logic alone lies below the estimate, and the cells that the flow adds
-(12,380) put 46% on top of it. The ties serve 7,867 tied pins: 6,089
+(12,314) put 46% on top of it. The ties serve 7,983 tied pins: 6,205
 ``RESET_B`` pins of scan flops whose registers have no reset (the kit has
 no scan flop without one), 1,648 SRAM BIST and mask pins and 130 flop
 inputs. Each tie takes the nearest pins of its kind up to the fanout limit
 of eight, as long as none lies more than 30 um from where the tie is
-placed. At eight pins a tie they would need 984, and the reach leaves
+placed. At eight pins a tie they would need 998, and the reach leaves
 sparse flops and the SRAM mask pins (11.24 um apart) in smaller groups,
-which with the 7 tie cells on output ports makes 1,116. Synthesis gives
+which with the 7 tie cells on output ports makes 1,118. Synthesis gives
 25,666, 28,370 and 36,205 cells at 2, 3 and 4 taps (runs record, Size and
 TAPS). At the same share of added cells, 2 taps would place about 37,500
 instances, still above the estimate, and its engines would test two rather
@@ -634,6 +634,12 @@ seen in the figure.
 
 At 128 cycles a block the output still runs 2.4 times faster than video needs
 (308 cycles a block).
+
+The sign-off workload runs 320 blocks of one frame pair with unrelated
+temporal vectors. The same figures are also taken over a whole frame pair
+followed by the next pair's first two eye rows with no pause between them
+(``make join-check``), where the wait of eye row 0 for eye row 44 counts as
+held. Both give 48 block cycles and 1.0 pixel pair cycles.
 
 RTL freeze
 ----------

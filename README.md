@@ -11,7 +11,7 @@ fixes are in `doc/design_review.rst`.
 
 ![routed frc_interp](runs/frc_interp_routed.png)
 
-The picture is the routed base of run S9 (`runs/runs.rst`), drawn from its
+The picture is the routed base of run S10 (`runs/runs.rst`), drawn from its
 GDS by `flow/picture_routed.py`: Metal2 red, Metal3 green, Metal4 yellow,
 Metal5 blue and the TopMetal1 grid violet, the eight SRAM macros in brown.
 The west stack holds six window and vector-row macros with a gap between
@@ -21,174 +21,164 @@ checked vector 1.
 
 Two revisions ship: the base, and the late change (ECO) that gives a block
 failing the left-right check its farther neighbour's vector and an
-occlusion label (doc/plan.rst, Late change: occlusion rule). The late
+occlusion label (design plan, Late change: occlusion rule). The late
 change is a patch in `eco/` that `make eco` takes into the base's routed
 database, with no change to macros, pins, grid or clock tree.
 
 ## Status
 
-**Release 1.2** is commit d3aa77d. Run S9 was `make -j2 -k signoff
-FLOW_THREADS=8` from a fresh clone of d3aa77d into an empty build folder,
-in one go. It built both revisions to GDS and their hand-off views, and
-gave **SIGNOFF PASS frc_interp** (29 checks passed, 5 not applicable) and
-**SIGNOFF PASS frc_interp-eco** (30 checks passed, 4 not applicable), both with `--record`.
-The project's own checks passed on both revisions. `signoff run
---release` on that build then gave **SIGNOFF PASS frc_interp** (30 passed,
-4 not applicable) and **SIGNOFF PASS frc_interp-eco** (31 passed, 3 not
-applicable), so the release bars leave nothing open. A second clean
-clone (C14) matches S9 byte for byte from synthesis through detailed
-routing. The figures below, `runs/signoff.csv`, the timing summaries
-(`runs/timing_summary_base.rst`, `runs/timing_summary_eco.rst`), the
-integration notes and the plan's size table come from S9. Commits after
-d3aa77d record them, correct the SRAM clock lead's comment and the
-plan's text on it, and add `make sram-lead`, a report; no setting of the
-flow differs.
+**Release 1.3** is commit 1f63e4e. Run S10 was `make -j2 -k signoff
+FLOW_THREADS=8` from a fresh clone of 1f63e4e into an empty build folder,
+in one go. It built both revisions to GDS and their hand-off views. The
+base gave **SIGNOFF PASS frc_interp** (29 checks passed, 5 not
+applicable) with `--record`, and `signoff run --release` on that build
+gave SIGNOFF PASS frc_interp as well. The late change gave **SIGNOFF OPEN
+frc_interp-eco**: every check passed but `rtl`, whose random runs moved
+none of the 38 registers that rest on them in the default draw. That item
+stands in `signoff/pending` as a fault of the command (see Open below),
+so the late change is not signed off and fails the release bars. The
+project's own checks passed on both revisions. The candidate run C15 (a
+clean build of the mended RTL, 9160172) matches S10 byte for byte from
+synthesis through the routed repair. The figures below,
+`runs/signoff.csv`, the timing summaries (`runs/timing_summary_base.rst`,
+`runs/timing_summary_eco.rst`), the integration notes and the plan's size
+table come from S10.
 
-Main after release 1.2 aims each SRAM clock tap at the earliest register
-that drives the macro's inputs, where the release aims at the block's
-register mean. Run T19, a build folder seeded from S9 that reran the
-clock stage and every later one, gives 670 hold buffers against S9's 811
-(425 of the 512 macro data bits with one, against 494), skew 0.593 ns,
-latest insertion 1.977 ns, port registers 0.224 ns from the mean, setup
-+0.101 ns, hold +0.031 ns (sign-off) and 43.13 mW (12.82 mW clock, from
-`scripts/clock_power.tcl` on its sign-off parasitics). Its base `signoff
-run` (without `--record`) passed 29 checks and failed only `record`,
-whose timed endpoints under exceptions read 2,222 against S9's 2,226. It is
-not released: no clean `make signoff` of it has run, and its late change
-was not built.
+Release 1.3 mends two faults of the frozen RTL that both revisions carry
+(design plan, RTL freeze). Without a pause between frame pairs, the next
+pair's eye row 0 could overwrite eye row 44's vectors before they were
+checked, so the estimator now starts eye row 0 only once eye row 44 of
+the pair before has been checked in both eyes. A reset of one clock
+domain could clear a crossing's data register while the other domain
+loaded it, so `config_source` and `status_source` have no reset. Each
+fault has a check that fails on the RTL before the mend (`make
+join-check`, `make crossing-check`, runs J1 and X1). The hand-off SDC of
+each mode is now written by `write_sdc` from the final database and loads
+from the hand-off folder alone (`make handoff-sdc-check`). The release
+also carries main's clock stage after release 1.2, which aims each SRAM
+clock tap at the earliest register that drives the macro's inputs (run
+T19), and the goals follow its base: `power_mw` at most 43.84 mW in both
+configurations and the late change's cells at most 390.
 
-The earlier releases are 1.1 (8547290, run S7) and 1.0.1 (6af828f, run
-S5); `runs/runs.rst` keeps their runs and the before-and-after table of
-all three.
-
-Release 1.2 recovers the clock power that release 1.1 spent on its tree.
-Each gate copy drives its registers through leaf buffers sized to their
-load, the copies number 403 (one per cluster of up to 24 registers within
-120 um) in place of 944, and every leaf whose registers lie more than
-0.05 ns from the register mean moves to a tree net that brings it nearer.
-The SRAM clock pins lead the register mean by 0.75 ns at the slow corner,
-so that the macros' write data need no chain of hold buffers. The late
-change maps its logic with ABC's area mapper and fits 1% of the smaller
-base. `runs/runs.rst` (T11 to T18, E1 to E7, C12, S8, C13, S9) has the
-causes, the tries and the candidate runs.
-
-| release 1.2 target | limit | S9 (d3aa77d), base | met |
-|---|---|---|---|
-| power at the specification's workload | at most 45.8 mW (S5) | 43.21 mW, 12.88 mW of it clock (sign-off `power_mw`, `clock_power_mw`); late change 43.32 mW | yes |
-| global skew, `clk_core`, slow, extracted | at most 0.666 ns (plan: 0.4 ns) | 0.606 ns (sign-off `clock_skew_ns` and the final clock report); late change 0.599 ns | release 1.1's yes, plan's no |
-| latest insertion | at most 2.199 ns (plan: 2.0 ns) | 1.992 ns, min 1.386, mean 1.664 | yes, both |
-| clock pin slew, slow | at most 150 ps | 132 ps | yes |
-| port registers from the mean, slow | at most 0.35 ns | 0.185 ns (`fill_data`) | yes |
-| SRAM clock lead on its registers' mean, slow | 0.5 ns, or what the macros' input hold needs | 0.620 to 0.950 ns on each macro's 74 input registers, 0.652 to 0.993 ns on its output registers (`make sram-lead`); 0.577 to 0.842 ns on the register mean of the block. The write data hold needs about 0.7 ns on a bit's register, which `u_motion_window_0` (0.620 ns) misses on its mean and single bits miss elsewhere, so 494 of 512 data bits keep one hold buffer | 0.5 ns yes, the hold's lead not for every bit |
-| hold buffers | at most S7's 942 | 811 (537 clock stage, 218 global route, 56 routed repair) | yes |
-| routed repair setup margin | 50 ps kept | +0.139 ns setup, +0.030 ns hold | yes |
-| power goal in both configurations | release figure plus 2% | `power_mw` at most 44.07 mW (T18's 43.21 mW, equal to S9's, plus 2%) | in place, passed |
-| late change cell goal | 1% of the new base | 391 of 39,127; 337 added, 112 removed, 1 resized, 0 moved | yes |
-| late change skew within the base's | new registers on leaves that keep it | 0.599 ns against 0.606 ns | yes |
+The earlier releases are 1.2 (d3aa77d, run S9), 1.1 (8547290, run S7) and
+1.0.1 (6af828f, run S5); `runs/runs.rst` keeps their runs and the
+before-and-after tables.
 
 | target | specification or plan | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, setup | met at slow, every mode | +0.139 ns worst (slow, func) | S9 sign-off |
-| hold | met at every corner | +0.030 ns (fast) worst | S9 |
-| port budgets and port skew | budgets as specified, registers within 0.5 ns of the mean | 0.185 ns (`fill_data`, slow) | S9 |
-| clock pin slew | 150 ps at typical | 83 ps | S9 |
-| slew, capacitance, fanout, SRAM pins | Liberty and SDC limits | 0 over at every corner | S9 |
-| routing | zero DRC, every macro pin reached | 0 router violations, 0 opens, KLayout deck 0 markers, LVS clean | S9 |
-| antennas | zero | 0 (check_antennas) | S9 |
-| static IR drop | at most 3% per rail | 0.139% at 43.2 mW | S9 |
-| modes | functional and scan shift at 20 MHz | both met | S9 |
-| equivalence | final netlist to synthesis and to RTL | equiv proved; rtl 6,888 of 7,170 register next states proved, the rest on 64 random runs of 20,000 cycles | S9 |
-| block cycles, sustained workload | at most 48 | 48 | S9 bench |
-| pixel pair cycles | at most 1.0 | 1.0 | S9 bench |
-| spatial-candidate loop | at most 7 cycles | 7 | S9 own checks (`make loop-check`) |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | S9 |
-| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | S9 |
-| outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S9 goals |
-| instances | about 32,000 | 39,127 placed without fill (39,119 standard cells, 8 macros); 26,739 synthesized cells without buffers and ties | S9 |
-| clock skew, `clk_core` | plan: 0.4 ns at slow, extracted | 0.606 ns (1.386 to 1.992 ns); missed | S9 final clock report |
-| latest insertion, `clk_core` | plan: 2.0 ns at slow, extracted | 1.992 ns, mean 1.664 ns | S9 |
-| port register offset from the mean | plan: 0.35 ns at slow | 0.185 ns (`fill_data`) | S9 |
-| clock pin slew at slow | plan: 150 ps | 132 ps | S9 |
-| SRAM clock lead on the register mean | plan: 0.5 ns at slow | 0.577 to 0.842 ns | S9 |
-| SRAM clock lead on its data registers | plan: 0.7 ns at slow (write data hold) | 0.620 to 0.950 ns on the mean of each macro's input registers, 0.62 ns at `u_motion_window_0`; single bits lower (0.57 ns at bit 5 of `u_checked_vector_0`), so 494 of 512 data bits take a hold buffer; missed | S9 (`make sram-lead`, T18's path reports) |
-| late change cells | within 1% of 39,127 (goal 391) | 337 added, 1 resized, 0 moved (goal 391 each), 112 removed | S9 |
-| late change clock tree | frozen, new registers on existing leaves | no gate added, no register moved; 12 new registers on existing leaves; skew 0.599 ns | S9 frozen check |
-| late change, every target above | as the base | SIGNOFF PASS, setup +0.074 ns, hold +0.021 ns, 43.32 mW, equivalent to the patched RTL (equiv and rtl) | S9 |
+| core clock 133 MHz, setup | met at slow, every mode | +0.072 ns worst (slow, func) | S10 sign-off |
+| hold | met at every corner | +0.030 ns (fast) worst | S10 |
+| port budgets and port skew | budgets as specified, registers within 0.5 ns of the mean | 0.192 ns (`fill_data`, slow) | S10 |
+| clock pin slew | 150 ps at typical | 84 ps | S10 |
+| slew, capacitance, fanout, SRAM pins | Liberty and SDC limits | 0 over at every corner | S10 |
+| routing | zero DRC, every macro pin reached | 0 router violations, 0 opens, KLayout deck 0 markers, LVS clean | S10 |
+| antennas | zero | 0 (check_antennas) | S10 |
+| static IR drop | at most 3% per rail | base 0.129% at 42.99 mW, late change 0.129% at 43.10 mW | S10 sign-off, `ir` |
+| modes | functional and scan shift at 20 MHz | both met | S10 |
+| equivalence | final netlist to synthesis and to RTL | base: equiv proved, rtl 6,892 of 7,170 register next states proved and the rest on 64 random runs of 20,000 cycles; late change: equiv proved, rtl open (see Open) | S10 |
+| block cycles, sustained workload | at most 48 | 48 (sign-off workload); 48.000 over two frame pairs joined back to back (`make join-check`) | S10 bench, own checks |
+| pixel pair cycles | at most 1.0 | 1.0; 1.0000 over the joined frame pairs | S10 bench, own checks |
+| spatial-candidate loop | at most 7 cycles | 7 | S10 own checks (`make loop-check`) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | S10 |
+| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | S10 |
+| power at the specification's workload | goal 43.84 mW (C15's base plus 2%) | 42.99 mW, 12.61 mW of it clock; late change 43.10 mW | S10 |
+| outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S10 goals |
+| instances | about 32,000 | 39,065 placed without fill (39,057 standard cells, 8 macros); 26,743 synthesized cells without buffers and ties | S10 |
+| clock skew, `clk_core` | plan: 0.4 ns at slow, extracted | 0.598 ns (1.360 to 1.958 ns); missed | S10 final clock report |
+| latest insertion, `clk_core` | plan: 2.0 ns at slow, extracted | 1.958 ns, mean 1.656 ns | S10 |
+| port register offset from the mean | plan: 0.35 ns at slow | 0.192 ns (`fill_data`) | S10 |
+| clock pin slew at slow | plan: 150 ps | 136 ps | S10 |
+| SRAM clock lead on the register mean | plan: 0.5 ns at slow | 0.557 to 0.865 ns | S10 final clock report |
+| SRAM clock lead on its data registers | plan: 0.7 ns at slow (write data hold) | 0.635 to 1.047 ns on the mean of each macro's 74 input registers, `u_motion_window_0` (0.635 ns) and `u_disparity_window_0` (0.664 ns) under; single bits not read on S10; missed | S10 (`make sram-lead`) |
+| hold buffers | release 1.1's 942 at most | 732 (clock stage 549, global route 129, routed repair 54) | S10 |
+| late change cells | within 1% of 39,065 (goal 390) | 339 added, 3 resized, 3 moved (goal 390 each), 109 removed | S10 |
+| late change clock tree | frozen, new registers on existing leaves | no gate added, no register moved; 12 new registers on existing leaves; skew 0.596 ns | S10 frozen check |
+| late change, every other target | as the base | setup +0.058 ns, hold +0.023 ns, 43.10 mW, equiv proved; SIGNOFF OPEN on `rtl` | S10 |
+| hand-off constraints | each mode's SDC loads from the hand-off folder alone | both modes in both revisions, 2 clocks, 226 of 228 inputs and 160 of 160 outputs with a delay | S10 own checks (`make handoff-sdc-check`) |
 
 ## What is closed and what is open
 
 Closed:
 
-- both revisions, signed off by one `make signoff` from a clean clone
-  (S9), with their hand-off views, pin order file and timing summaries,
-  and the release bars on that build;
-- a flow that repeats itself: S9 and the clean build C14 match byte for
-  byte from synthesis through detailed routing, which reaches zero
-  violations at its 5th of 64 iterations, and T18 matches S9 from the
-  clock stage through the final database;
-- clock power: 43.21 mW at the specification's workload, 12.88 mW of it
-  clock, against release 1.1's 56.10 and 25.51 mW and release 1.0.1's
-  45.83 and 15.44 mW, with the breakdown by cell class for S5, S7, S8 and
-  S9 (`scripts/clock_power.tcl`, which gives sign-off's `power_mw` and
-  `clock_power_mw` to the last digit) and a power goal of 44.07 mW in both
-  configurations;
-- hold buffers: 811 against release 1.1's 942, since the SRAM clock lead
-  now follows the macros' write data hold, and no data bit takes a chain
-  of two;
-- the plan's latest insertion (1.992 ns against 2.0 ns) and clock pin slew
-  (132 ps against 150 ps) at the slow corner, and every SRAM clock pin at
-  least 0.5 ns ahead of the register mean;
-- the late change within 1% of the new base (337 cells added against 391),
+- the base revision, signed off by one `make signoff` from a clean clone
+  (S10), with its hand-off views, pin order file and timing summary, and
+  the release bars on that build;
+- the two RTL faults, each with a check that fails on the RTL before the
+  mend and passes on both revisions after it;
+- hand-off constraints that load from the hand-off folder alone, in both
+  revisions;
+- a flow that repeats itself: S10 and the candidate C15 match byte for
+  byte from synthesis through the routed repair;
+- clock power: 42.99 mW at the specification's workload, 12.61 mW of it
+  clock (release 1.1: 56.10 and 25.51 mW), with a power goal of 43.84 mW
+  in both configurations;
+- hold buffers: 732 against release 1.2's 811 and release 1.1's 942;
+- the plan's latest insertion (1.958 ns against 2.0 ns) and clock pin
+  slew (136 ps against 150 ps) at the slow corner, and every SRAM clock
+  pin at least 0.5 ns ahead of the register mean;
+- the late change within 1% of the base (339 cells added against 390),
   its logic mapped by ABC's area mapper (runs E1 to E7);
 - stage stamps that cover each stage's settings, files and thread count;
-- the cause of release 1.0.1's clock spread, written up with its tables,
-  commands and picture (`runs/runs.rst`, K0);
-- tie cells shared by proximity up to the fanout limit;
 - the specification of both revisions, the interface, the review table,
   and the reference model with a rule switch.
 
 Open:
 
+- the late change is not signed off. Its `rtl` check fails in the random
+  runs: in the default draw none of the 38 candidate generator registers
+  behind `[[retimed]]` changed, so the check stops. The same check on the
+  same database with `--seed 2` moved 34 of them and passed, the base's
+  default draw moved 29 of them and passed, and the late change does not
+  touch the candidate generator. This is listed in `signoff/pending` as a
+  fault of the command (`frc_interp-eco:rtl:run`). What stands in for it
+  is the late change's `equiv` (proved against its resynthesized RTL),
+  `gatesim` (every bench run on its final netlist) and the base's `rtl`.
+  The release bars therefore fail for the late change;
+- the sign-off bench and its cases are fixed outside this repository, so
+  the sign-off workload still runs part of one frame pair and its
+  `bench_*` figures do not cover the join of two frame pairs. The joined
+  workload runs as `make join-check` on a patched copy of the bench
+  (`tb/frc_interp_tb_join.patch`, in CI), and it needs that patch and the
+  case in `tests/cases/join` taken into the sign-off bench;
+- the standard-cell Liberty in the kit (`$PDK_ROOT`, revision 0.1.4)
+  reads about 0.1 ns slower on the worst setup path than the copy in the
+  flow's platform (revision 0.1.3) that the flow and sign-off use: the
+  base's hand-off reads -0.036 ns (late change -0.063 ns) at the slow
+  corner with 0.1.4, against +0.072 ns with 0.1.3. The block is not
+  signed off with 0.1.4;
 - the plan's 0.4 ns skew at the slow corner on extracted parasitics is
-  missed: 0.606 ns in S9 (0.518 ns at global route, and 0.09 ns more once
-  extracted). No sign-off limit is missed, and hold repair covers it. The
-  tries K1 to K14 (release 1.1) and T1 to T18 in `runs/runs.rst` are the
-  attempts made; what is left is the balance of gated against ungated
-  branches, done by the tool on its own estimate and then corrected leaf
-  by leaf;
+  missed: 0.598 ns in S10. No sign-off limit is missed, and hold repair
+  covers it. The tries K1 to K14 (release 1.1) and T1 to T19 in
+  `runs/runs.rst` are the attempts made; what is left is the balance of
+  gated against ungated branches, done by the tool on its own estimate and
+  then corrected leaf by leaf;
 - the plan's lead of 0.7 ns on each SRAM's data registers, which the
-  write data hold asks for at the slow corner: on their mean the leads are
-  0.620 to 0.950 ns (`u_motion_window_0` under), but single data
-  registers sit on gated leaves as much as 0.23 ns before the block's
-  register mean (bit 5 of `u_checked_vector_0`, led by 0.57 ns), and the
-  tap is chosen on the block's mean, so 494 of the 512 data bits still
-  take one hold buffer each. Two attempts were made: T18 (the lead of
-  release 1.2) and T19 on main (the tap aimed at the earliest input
-  register, 425 data bits with a buffer), so this is not yet listed as a
-  miss. The spread comes mostly from the balance's moves at global route,
-  after the taps are placed. The repair puts sg13g2_dlygate4sd3_1 (0.58 ns
-  at the slow corner) where about 0.1 ns would do;
+  write data hold asks for at the slow corner: on the mean of each
+  macro's input registers the leads are 0.635 to 1.047 ns in S10, with
+  `u_motion_window_0` (0.635 ns) and `u_disparity_window_0` (0.664 ns)
+  under. Three attempts were made (T18, T19 and main's flow in S10), so
+  this is a miss with its best figure. The spread comes mostly from the
+  balance's moves at global route, after the taps are placed. The repair
+  puts sg13g2_dlygate4sd3_1 (0.58 ns at the slow corner) where about
+  0.1 ns would do;
 - the late change reroutes base nets beside the clock trunk: in E7 (C13's
   base) `clknet_0_clk_core_regs` gained 0.054 pF of coupling and the
-  revision's mean arrival rose by 0.036 ns and its skew by 0.008 ns. On
-  S9's base the mean rises by 0.020 ns and the skew falls (0.599 against
-  0.606 ns), so the target holds there, but the change's routing does not
-  keep clear of the trunk;
-- the late change's cell goal (391) and both power goals (44.07 mW) were
-  set from S9's base; main's clock stage gives another base (T19: 38,985
-  instances, 43.13 mW), and the next release run sets them from its own;
+  revision's mean arrival rose by 0.036 ns. In S10 the late change's mean
+  arrival is 0.011 ns later than the base's and its skew is lower (0.596
+  against 0.598 ns), so the target holds, but the change's routing does
+  not keep clear of the trunk;
 - seven tree loads that cross a macro column found no net in their band
   to move to in release 1.1 (K11c2's extracted table); this was not read
-  again on S9;
+  again since;
 - the flow's own limit report counts antenna diodes as loads and shows a
   clock net of eight leaf buffers and two diodes as a fanout violation,
   which sign-off leaves out (`signoff help timing`, electrical);
 - three mutants survive in each revision (`sad_engine` line 236,
-  `candidate_gen` line 491, `sram_256x64` line 24). `runs/runs.rst` argues
+  `candidate_gen` line 494, `sram_256x64` line 24). `runs/runs.rst` argues
   that none changes an output, but the prover gives up on them, so the
   arguments are not proofs;
-- the RTL equivalence leaves 282 of 7,170 register next states to 64
-  random runs of 20,000 cycles (`rtl` check notes), not to a proof.
+- the base's RTL equivalence leaves 278 of 7,170 register next states to
+  64 random runs of 20,000 cycles (`rtl` check notes), not to a proof.
 
 ## Tools
 
@@ -202,7 +192,7 @@ present.
 
     make ci
 
-`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 12 minutes (731 s for `make ci`, commit db1de5b, beside two sign-off runs on the same machine). It runs:
+`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 8 minutes (467 s for `make ci`, commit 2e80e32, beside the release run S10 on the same machine). It runs:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on both
   configurations, `signoff/frc_interp.toml` and `signoff/frc_interp_eco.toml`
