@@ -42,7 +42,9 @@ clean build of the mended RTL, 9160172) matches S10 byte for byte from
 synthesis through the routed repair. The figures below,
 `runs/signoff.csv`, the timing summaries (`runs/timing_summary_base.rst`,
 `runs/timing_summary_eco.rst`), the integration notes and the plan's size
-table come from S10.
+table come from S10. Commits after 1f63e4e record these figures and add
+the other draws to the reason of the pending row; no setting of the flow
+or of sign-off differs.
 
 Release 1.3 mends two faults of the frozen RTL that both revisions carry
 (design plan, RTL freeze). Without a pause between frame pairs, the next
@@ -129,11 +131,15 @@ Open:
   behind `[[retimed]]` changed, so the check stops. The same check on the
   same database with `--seed 2` moved 34 of them and passed, the base's
   default draw moved 29 of them and passed, and the late change does not
-  touch the candidate generator. This is listed in `signoff/pending` as a
-  fault of the command (`frc_interp-eco:rtl:run`). What stands in for it
+  touch the candidate generator. Of the draws 1 to 5 on the late change,
+  2 and 4 pass and 1, 3 and 5 fail. This is listed in `signoff/pending` as
+  a fault of the command (`frc_interp-eco:rtl:run`). A reset on the
+  candidate generator's block bound registers would let the check prove
+  them instead; it is a change to the frozen RTL and was not made. What stands in for it
   is the late change's `equiv` (proved against its resynthesized RTL),
   `gatesim` (every bench run on its final netlist) and the base's `rtl`.
-  The release bars therefore fail for the late change;
+  `signoff run --release` on S10's build therefore gives SIGNOFF FAIL
+  frc_interp-eco (30 passed, failed: rtl);
 - the sign-off bench and its cases are fixed outside this repository, so
   the sign-off workload still runs part of one frame pair and its
   `bench_*` figures do not cover the join of two frame pairs. The joined
