@@ -39,7 +39,7 @@ stands in `signoff/pending` as a fault of the command (see Open below),
 so the late change is not signed off and fails the release bars. The
 project's own checks passed on both revisions. The candidate run C15 (a
 clean build of the mended RTL, 9160172) matches S10 byte for byte from
-synthesis through the routed repair. The figures below,
+synthesis through the final databases of both revisions. The figures below,
 `runs/signoff.csv`, the timing summaries (`runs/timing_summary_base.rst`,
 `runs/timing_summary_eco.rst`), the integration notes and the plan's size
 table come from S10. Commits after 1f63e4e record these figures and add
@@ -110,7 +110,7 @@ Closed:
 - hand-off constraints that load from the hand-off folder alone, in both
   revisions;
 - a flow that repeats itself: S10 and the candidate C15 match byte for
-  byte from synthesis through the routed repair;
+  byte from synthesis through the final databases of both revisions;
 - clock power: 42.99 mW at the specification's workload, 12.61 mW of it
   clock (release 1.1: 56.10 and 25.51 mW), with a power goal of 43.84 mW
   in both configurations;
