@@ -132,7 +132,8 @@ Open:
   same database with `--seed 2` moved 34 of them and passed, the base's
   default draw moved 29 of them and passed, and the late change does not
   touch the candidate generator. Of the draws 1 to 5 on the late change,
-  2 and 4 pass and 1, 3 and 5 fail. This is listed in `signoff/pending` as
+  2 and 4 pass and 1, 3 and 5 fail, and the base's own database fails
+  with draw 5 in the same way, so the base's pass also rests on its draw. This is listed in `signoff/pending` as
   a fault of the command (`frc_interp-eco:rtl:run`). A reset on the
   candidate generator's block bound registers would let the check prove
   them instead; it is a change to the frozen RTL and was not made. What stands in for it
