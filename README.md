@@ -135,8 +135,9 @@ Open:
   2 and 4 pass and 1, 3 and 5 fail, and the base's own database fails
   with draw 5 in the same way, so the base's pass also rests on its draw. This is listed in `signoff/pending` as
   a fault of the command (`frc_interp-eco:rtl:run`). A reset on the
-  candidate generator's block bound registers would let the check prove
-  them instead; it is a change to the frozen RTL and was not made. What stands in for it
+  candidate generator's block bound registers might let the check prove
+  them instead; that is a change to the frozen RTL, and it was neither
+  made nor tried. What stands in for it
   is the late change's `equiv` (proved against its resynthesized RTL),
   `gatesim` (every bench run on its final netlist) and the base's `rtl`.
   `signoff run --release` on S10's build therefore gives SIGNOFF FAIL
