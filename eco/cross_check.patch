@@ -4,14 +4,14 @@
      reg  [8:0]  right_near;
      reg  [9:0]  left_difference;
      reg  [9:0]  right_difference;
--    reg  [31:0] checked_word;
+-    reg  [30:0] checked_word;
 +    reg  [23:0] checked_vector;
-+    reg  [31:24] checked_flags;
++    reg  [30:24] checked_flags;
 +    reg         from_left;
 +    reg  [1:0]  occlusion;
      reg  [1:0]  stage_count;
-     reg  [31:0] stage_data0;
-     reg  [31:0] stage_data1;
+     reg  [30:0] stage_data0;
+     reg  [30:0] stage_data1;
 @@ -114,6 +117,10 @@
      wire        front;
      wire        behind;
@@ -19,7 +19,7 @@
 +    wire        left_farther;
 +    wire        checked_load;
 +    wire        vector_load;
-+    wire [31:0] checked_word;
++    wire [30:0] checked_word;
  
      // Row fields
      assign eye = row_in_frame[0];
@@ -51,7 +51,7 @@
      end
  
      // Depth order against the real neighbours
-@@ -236,19 +254,41 @@
+@@ -236,18 +254,40 @@
      assign behind = (~has_left | ($signed(left_difference) < -$signed({4'd0, depth_limit}))) & (~has_right | ($signed(right_difference) < -$signed({4'd0, depth_limit})));
      assign depth_order = front ? 2'd1 : (behind ? 2'd2 : 2'd0);
  
@@ -86,14 +86,12 @@
 -        checked_word[26] <= disagreement;
 -        checked_word[28:27] <= 2'd0;
 -        checked_word[30:29] <= depth_order;
--        checked_word[31] <= 1'b0;
 +        if (checked_load) begin
 +            checked_flags[24] <= (row_in_frame == 7'd0) & (block == 7'd0);
 +            checked_flags[25] <= ~consistent;
 +            checked_flags[26] <= disagreement;
 +            checked_flags[28:27] <= consistent ? 2'd0 : occlusion;
 +            checked_flags[30:29] <= depth_order;
-+            checked_flags[31] <= 1'b0;
 +        end
      end
  

@@ -91,6 +91,7 @@ module candidate_gen #(
     localparam [7:0] HIGH_MARGIN = HIGH_BOUND[7:0];
     localparam signed [8:0] RIGHT_SPAN = RIGHT_REACH[8:0];
     localparam signed [8:0] LEFT_SPAN = TAP_COUNT[8:0];
+    localparam [2:0] HIGH_LOW_BITS = 3'b111 - HIGH_MARGIN[2:0];
 
     // Step back to the tap group start
     function automatic [2:0] group_back;
@@ -118,7 +119,9 @@ module candidate_gen #(
     endfunction
 
     // Clamp a base candidate and place its tap group
-    function automatic [12:0] place;
+    // A placed group starts in the first word of its read, so the top bit of
+    // its shift is always 0 and is left out of the held candidate.
+    function automatic [11:0] place;
         input signed [7:0] x;
         input signed [3:0] y;
         input signed [7:0] low;
@@ -140,7 +143,15 @@ module candidate_gen #(
                 line = 4'sd4;
             else
                 line = y;
-            place = {start[7:3], 1'b0, start[2:0], line};
+            place = {start[7:3], start[2:0], line};
+        end
+    endfunction
+
+    // Restore the shift bit of a placed candidate
+    function automatic [12:0] widen;
+        input [11:0] placed;
+        begin
+            widen = {placed[11:7], 1'b0, placed[6:0]};
         end
     endfunction
 
@@ -263,10 +274,10 @@ module candidate_gen #(
     // Place the temporal candidates
     wire [23:0] temporal1;
     wire [23:0] temporal2;
-    reg  [12:0] prep_motion0;
-    reg  [12:0] prep_motion1;
-    reg  [12:0] prep_disparity0;
-    reg  [12:0] prep_disparity1;
+    reg  [11:0] prep_motion0;
+    reg  [11:0] prep_motion1;
+    reg  [11:0] prep_disparity0;
+    reg  [11:0] prep_disparity1;
     reg  [11:0] prep_prior;
 
     assign temporal1 = tvec_queue[tvec_head];
@@ -351,15 +362,19 @@ module candidate_gen #(
     reg         block_eye;
     reg         block_row_odd;
     reg         block_row_zero;
-    reg  [7:0]  block_reach_low;
-    reg  [7:0]  block_reach_high;
-    reg  [7:0]  block_low;
-    reg  [7:0]  block_high;
+    reg  [7:3]  block_reach_low_word;
+    reg  [7:3]  block_reach_high_word;
+    reg  [7:3]  block_low_word;
+    reg  [7:3]  block_high_word;
+    wire [7:0]  block_reach_low;
+    wire [7:0]  block_reach_high;
+    wire [7:0]  block_low;
+    wire [7:0]  block_high;
     reg  [11:0] block_prior;
-    reg  [12:0] motion_candidate0;
-    reg  [12:0] motion_candidate1;
-    reg  [12:0] disparity_candidate0;
-    reg  [12:0] disparity_candidate1;
+    reg  [11:0] motion_candidate0;
+    reg  [11:0] motion_candidate1;
+    reg  [11:0] disparity_candidate0;
+    reg  [11:0] disparity_candidate1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -387,16 +402,24 @@ module candidate_gen #(
     );
 
     always @(posedge block_clock) begin
-        block_reach_low <= next_reach_low;
-        block_reach_high <= next_reach_high;
-        block_low <= next_low;
-        block_high <= next_high;
+        block_reach_low_word <= next_reach_low[7:3];
+        block_reach_high_word <= next_reach_high[7:3];
+        block_low_word <= next_low[7:3];
+        block_high_word <= next_high[7:3];
         block_prior <= prep_prior;
         motion_candidate0 <= prep_motion0;
         motion_candidate1 <= prep_motion1;
         disparity_candidate0 <= prep_disparity0;
         disparity_candidate1 <= prep_disparity1;
     end
+
+    // Rebuild the bounds from their words
+    // Reaches step by whole words of eight pixels, so bits 2:0 of every bound
+    // are fixed by the margins and only bits 7:3 are held.
+    assign block_reach_low = {block_reach_low_word, 3'b000};
+    assign block_reach_high = {block_reach_high_word, 3'b111};
+    assign block_low = {block_low_word, LOW_MARGIN[2:0]};
+    assign block_high = {block_high_word, HIGH_LOW_BITS};
 
     // Read the row above
     wire        upper_issue;
@@ -437,8 +460,8 @@ module candidate_gen #(
     end
 
     // Place the upper-right candidates
-    reg  [12:0] motion_candidate2;
-    reg  [12:0] disparity_candidate2;
+    reg  [11:0] motion_candidate2;
+    reg  [11:0] disparity_candidate2;
     reg  [12:0] motion_candidate3;
     reg  [12:0] disparity_candidate3;
     reg         motion_pair_vertical;
@@ -476,8 +499,8 @@ module candidate_gen #(
     wire [13:0] motion_update;
     wire [13:0] disparity_update;
 
-    assign motion_update = update(motion_candidate2, block_reach_low, block_reach_high);
-    assign disparity_update = update(disparity_candidate2, block_reach_low, block_reach_high);
+    assign motion_update = update(widen(motion_candidate2), block_reach_low, block_reach_high);
+    assign disparity_update = update(widen(disparity_candidate2), block_reach_low, block_reach_high);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -563,16 +586,16 @@ module candidate_gen #(
     end
 
     // Place the left candidates
-    reg  [12:0] motion_candidate4;
-    reg  [12:0] disparity_candidate4;
+    reg  [11:0] motion_candidate4;
+    reg  [11:0] disparity_candidate4;
     reg  [3:0]  motion_candidate5_y;
     reg  [3:0]  disparity_candidate5_y;
     reg         motion_upper5;
     reg         disparity_upper5;
     wire [11:0] left_motion;
     wire [11:0] left_disparity;
-    wire [12:0] motion_left_placed;
-    wire [12:0] disparity_left_placed;
+    wire [11:0] motion_left_placed;
+    wire [11:0] disparity_left_placed;
 
     assign left_motion = left_place ? above_vector[11:0] : {motion_winner_y_held, motion_winner_x_held};
     assign left_disparity = left_place ? above_vector[23:12] : {disparity_winner_y_held, disparity_winner_x_held};
@@ -593,11 +616,11 @@ module candidate_gen #(
     // Select the candidate of each slot
     function automatic [16:0] select;
         input [5:0]  number;
-        input [12:0] candidate0;
-        input [12:0] candidate1;
-        input [12:0] candidate2;
+        input [11:0] candidate0;
+        input [11:0] candidate1;
+        input [11:0] candidate2;
         input [12:0] candidate3;
-        input [12:0] candidate4;
+        input [11:0] candidate4;
         input [3:0]  candidate5_y;
         input        pair_vertical;
         input        upper3;
@@ -606,19 +629,19 @@ module candidate_gen #(
         begin
             odd = number[0];
             if (number < 6'd8)
-                select = {1'b1, 3'd0, candidate0};
+                select = {1'b1, 3'd0, widen(candidate0)};
             else if (number < 6'd16)
-                select = {1'b1, 3'd1, candidate1};
+                select = {1'b1, 3'd1, widen(candidate1)};
             else if (number < 6'd32) begin
                 if (odd ^ upper3)
                     select = {(number == 6'd16) | (pair_vertical ? odd : ~odd), 3'd3, candidate3};
                 else
-                    select = {(number == 6'd16) | (pair_vertical ? odd : ~odd), 3'd2, candidate2};
+                    select = {(number == 6'd16) | (pair_vertical ? odd : ~odd), 3'd2, widen(candidate2)};
             end else begin
                 if (odd ^ upper5)
-                    select = {(number == 6'd32) | odd, 3'd5, candidate4[12:4], candidate5_y};
+                    select = {(number == 6'd32) | odd, 3'd5, candidate4[11:7], 1'b0, candidate4[6:4], candidate5_y};
                 else
-                    select = {(number == 6'd32) | odd, 3'd4, candidate4};
+                    select = {(number == 6'd32) | odd, 3'd4, widen(candidate4)};
             end
         end
     endfunction

@@ -113,12 +113,12 @@ module compensator (
     wire [10:0] current_x_address;
     wire [9:0]  current_y_address;
     wire [1:0]  pair_select;
-    wire [51:0] request_word;
+    wire [47:0] request_word;
 
     // Request stage
     reg  [1:0]  request_count;
-    reg  [51:0] request_data0;
-    reg  [51:0] request_data1;
+    reg  [47:0] request_data0;
+    reg  [47:0] request_data1;
     reg  [3:0]  request_tag;
     wire        request_pop;
 
@@ -291,8 +291,8 @@ module compensator (
     assign request_word = {pair_select,
                            block_frame_start & (pair_index == 3'd0),
                            block_line_end & (pair_index == 3'd7),
-                           2'b00, eye, current_y_address, current_x_address,
-                           2'b00, eye, prior_y_address, prior_x_address};
+                           eye, current_y_address, current_x_address,
+                           eye, prior_y_address, prior_x_address};
 
     // Responses in flight plus queued pairs
     always @(posedge clk or negedge rst_n) begin
@@ -339,9 +339,9 @@ module compensator (
             if (ref_req_ready)
                 ref_req_valid <= (request_count != 2'd0);
             if (request_pop) begin
-                ref_req_prior_addr <= request_data0[23:0];
-                ref_req_current_addr <= request_data0[47:24];
-                request_tag <= request_data0[51:48];
+                ref_req_prior_addr <= {2'b00, request_data0[21:0]};
+                ref_req_current_addr <= {2'b00, request_data0[43:22]};
+                request_tag <= request_data0[47:44];
             end
         end
     end

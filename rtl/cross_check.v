@@ -78,10 +78,10 @@ module cross_check (
     reg  [8:0]  right_near;
     reg  [9:0]  left_difference;
     reg  [9:0]  right_difference;
-    reg  [31:0] checked_word;
+    reg  [30:0] checked_word;
     reg  [1:0]  stage_count;
-    reg  [31:0] stage_data0;
-    reg  [31:0] stage_data1;
+    reg  [30:0] stage_data0;
+    reg  [30:0] stage_data1;
     wire        eye;
     wire        half;
     wire [7:0]  estimated_ahead;
@@ -246,7 +246,6 @@ module cross_check (
         checked_word[26] <= disagreement;
         checked_word[28:27] <= 2'd0;
         checked_word[30:29] <= depth_order;
-        checked_word[31] <= 1'b0;
     end
 
     // Checked-vector write and stream push
@@ -257,7 +256,7 @@ module cross_check (
     assign check_cv_request[0] = write_request & ~eye;
     assign check_cv_request[1] = write_request & eye;
     assign check_cv_address = {half, block};
-    assign check_cv_data = {32'd0, checked_word};
+    assign check_cv_data = {33'd0, checked_word};
 
     // Sequencer
     always @(posedge clk or negedge rst_n) begin
@@ -412,7 +411,7 @@ module cross_check (
             if (fvec_ready)
                 fvec_valid <= (stage_count != 2'd0);
             if (pop)
-                fvec_data <= stage_data0;
+                fvec_data <= {1'b0, stage_data0};
         end
     end
 

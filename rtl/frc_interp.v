@@ -395,7 +395,12 @@ module frc_interp (
     );
 
     // Vector row buffers
-    sram_256x64 u_vector_row_0 (
+    // Only the word bits that the units write are registered at the macros.
+    // A vector row word is 36 bits, and bit 31 of a checked word is reserved.
+    localparam VECTOR_ROW_BITS = 36;
+    localparam CHECKED_BITS = 31;
+
+    sram_256x64 #(.DATA_BITS(VECTOR_ROW_BITS)) u_vector_row_0 (
         .clk(clk_core),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
@@ -406,7 +411,7 @@ module frc_interp (
         .read_data(vector_row0_read_data)
     );
 
-    sram_256x64 u_vector_row_1 (
+    sram_256x64 #(.DATA_BITS(VECTOR_ROW_BITS)) u_vector_row_1 (
         .clk(clk_core),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
@@ -442,7 +447,7 @@ module frc_interp (
     );
 
     // Checked-vector buffers
-    sram_256x64 u_checked_vector_0 (
+    sram_256x64 #(.DATA_BITS(CHECKED_BITS)) u_checked_vector_0 (
         .clk(clk_core),
         .rst_n(core_reset_n),
         .scan_en(scan_en),
@@ -453,7 +458,7 @@ module frc_interp (
         .read_data(checked0_read_data)
     );
 
-    sram_256x64 u_checked_vector_1 (
+    sram_256x64 #(.DATA_BITS(CHECKED_BITS)) u_checked_vector_1 (
         .clk(clk_core),
         .rst_n(core_reset_n),
         .scan_en(scan_en),

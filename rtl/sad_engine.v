@@ -398,12 +398,16 @@ module sad_engine #(
     end
 
     wire        level1_clock;
+    reg  [13:0] level1_cost [0:LEVEL1-1];
+    reg  [2:0]  level1_tap [0:LEVEL1-1];
     reg  [16:0] level1_entry [0:LEVEL1-1];
     reg         level1_valid;
     reg  [2:0]  level1_candidate;
     reg         level1_init;
     reg         level1_final;
     integer     level1_store;
+    integer     level1_reset;
+    integer     level1_view;
 
     clock_gate u_level1_gate (
         .clk(clk),
@@ -414,10 +418,29 @@ module sad_engine #(
 
     always @(posedge level1_clock) begin
         for (level1_store = 0; level1_store < LEVEL1; level1_store = level1_store + 1)
-            level1_entry[level1_store] <= level1_next[level1_store];
+            level1_cost[level1_store] <= level1_next[level1_store][16:3];
         level1_candidate <= done_candidate;
         level1_init <= done_init;
         level1_final <= done_final;
+    end
+
+    // Reset each tap number to its group's first tap
+    // The high bits of a group's tap number never change, and in a group of
+    // one tap none do. The reset keeps those bits as known constants, which
+    // synthesis removes and the equivalence check can still prove.
+    always @(posedge level1_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            for (level1_reset = 0; level1_reset < LEVEL1; level1_reset = level1_reset + 1)
+                level1_tap[level1_reset] <= {level1_reset[1:0], 1'b0};
+        end else begin
+            for (level1_reset = 0; level1_reset < LEVEL1; level1_reset = level1_reset + 1)
+                level1_tap[level1_reset] <= level1_next[level1_reset][2:0];
+        end
+    end
+
+    always @(*) begin
+        for (level1_view = 0; level1_view < LEVEL1; level1_view = level1_view + 1)
+            level1_entry[level1_view] = {level1_cost[level1_view], level1_tap[level1_view]};
     end
 
     reg  [16:0] level2_next [0:LEVEL2-1];
@@ -432,36 +455,63 @@ module sad_engine #(
         end
     end
 
+    reg  [13:0] level2_cost [0:LEVEL2-1];
+    reg  [2:0]  level2_tap [0:LEVEL2-1];
     reg  [16:0] level2_entry [0:LEVEL2-1];
     reg         level2_valid;
     reg  [2:0]  level2_candidate;
     reg         level2_init;
     reg         level2_final;
     integer     level2_store;
+    integer     level2_reset;
+    integer     level2_view;
 
     always @(posedge clk) begin
         for (level2_store = 0; level2_store < LEVEL2; level2_store = level2_store + 1)
-            level2_entry[level2_store] <= level2_next[level2_store];
+            level2_cost[level2_store] <= level2_next[level2_store][16:3];
         level2_candidate <= level1_candidate;
         level2_init <= level1_init;
         level2_final <= level1_final;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (level2_reset = 0; level2_reset < LEVEL2; level2_reset = level2_reset + 1)
+                level2_tap[level2_reset] <= {level2_reset[0], 2'b00};
+        end else begin
+            for (level2_reset = 0; level2_reset < LEVEL2; level2_reset = level2_reset + 1)
+                level2_tap[level2_reset] <= level2_next[level2_reset][2:0];
+        end
+    end
+
+    always @(*) begin
+        for (level2_view = 0; level2_view < LEVEL2; level2_view = level2_view + 1)
+            level2_entry[level2_view] = {level2_cost[level2_view], level2_tap[level2_view]};
     end
 
     wire [16:0] level3_next;
 
     assign level3_next = (LEVEL2 > 1) ? lower(level2_entry[0], level2_entry[LEVEL2-1]) : level2_entry[0];
 
-    reg  [16:0] level3_entry;
+    reg  [13:0] level3_cost;
+    reg  [2:0]  level3_tap;
     reg         level3_valid;
     reg  [2:0]  level3_candidate;
     reg         level3_init;
     reg         level3_final;
 
     always @(posedge clk) begin
-        level3_entry <= level3_next;
+        level3_cost <= level3_next[16:3];
         level3_candidate <= level2_candidate;
         level3_init <= level2_init;
         level3_final <= level2_final;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            level3_tap <= 3'd0;
+        else
+            level3_tap <= level3_next[2:0];
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -481,13 +531,9 @@ module sad_engine #(
     reg  [13:0] best_cost;
     reg  [2:0]  best_candidate;
     reg  [2:0]  best_tap;
-    wire [13:0] level3_cost;
-    wire [2:0]  level3_tap;
     wire        level3_better;
     wire [7:0]  level3_x;
 
-    assign level3_cost = level3_entry[16:3];
-    assign level3_tap = level3_entry[2:0];
     assign level3_better = {level3_cost, level3_candidate, level3_tap} < {best_cost, best_candidate, best_tap};
     assign level3_x = position_x[level3_candidate] + {5'b00000, level3_tap};
 
@@ -495,8 +541,14 @@ module sad_engine #(
         if (level3_valid && (level3_init || level3_better)) begin
             best_cost <= level3_cost;
             best_candidate <= level3_candidate;
-            best_tap <= level3_tap;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            best_tap <= 3'd0;
+        else if (level3_valid && (level3_init || level3_better))
+            best_tap <= level3_tap;
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -1,5 +1,7 @@
 // SRAM 256x64 wrapper
-module sram_256x64 (
+module sram_256x64 #(
+    parameter DATA_BITS = 64
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -14,7 +16,8 @@ module sram_256x64 (
     reg         write_q;
     reg         read_pending;
     reg  [7:0]  address_q;
-    reg  [63:0] write_data_q;
+    reg  [DATA_BITS-1:0] write_data_q;
+    wire [63:0] macro_write_data;
     wire        request_clock;
     wire        capture_clock;
     wire        read_q;
@@ -45,8 +48,17 @@ module sram_256x64 (
 
     always @(posedge request_clock) begin
         address_q <= address;
-        write_data_q <= write_data;
+        write_data_q <= write_data[DATA_BITS-1:0];
     end
+
+    // Tie the unused data bits
+    generate
+        if (DATA_BITS < 64) begin : g_unused
+            assign macro_write_data = {{(64 - DATA_BITS){1'b0}}, write_data_q};
+        end else begin : g_full
+            assign macro_write_data = write_data_q;
+        end
+    endgenerate
 
     // Macro
     RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
@@ -55,7 +67,7 @@ module sram_256x64 (
         .A_WEN(write_q),
         .A_REN(read_q),
         .A_ADDR(address_q),
-        .A_DIN(write_data_q),
+        .A_DIN(macro_write_data),
         .A_DLY(1'b1),
         .A_DOUT(macro_data),
         .A_BM({64{1'b1}}),

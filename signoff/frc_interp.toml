@@ -39,11 +39,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by placement order after global placement"
 
-# Register bits that synthesis folds
-[[retimed]]
-registers = ["u_candidate_gen.block_reach_high*", "u_candidate_gen.block_low*", "u_candidate_gen.block_high*", "u_motion_engine.level1_entry*", "u_disparity_engine.level1_entry*"]
-reason = "these registers have no reset, and synthesis replaces the bits whose next state is a constant (the low bits of the block's reach and of its window bounds, one bit of the first comparator level) by that constant"
-
 # Crossings between clk_core and clk_reg
 [[crossing]]
 scheme = "synchroniser"

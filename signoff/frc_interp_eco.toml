@@ -107,11 +107,6 @@ to = ["u_handshake_sync.snapshot_block_count[*]_reg", "u_handshake_sync.snapshot
 reason = "the core loads the status words only at the edge that flips the status toggle and, having no reset, holds them until the next transfer starts; the register side loads them when the synchronized toggle changes"
 
 # Port bits that the interface specification fixes or reserves
-# Register bits that synthesis folds
-[[retimed]]
-registers = ["u_candidate_gen.block_reach_high*", "u_candidate_gen.block_low*", "u_candidate_gen.block_high*", "u_motion_engine.level1_entry*", "u_disparity_engine.level1_entry*"]
-reason = "these registers have no reset, and synthesis replaces the bits whose next state is a constant (the low bits of the block's reach and of its window bounds, one bit of the first comparator level) by that constant"
-
 [[allow]]
 what = "constant_output"
 names = ["fvec_data[31]", "ref_req_prior_addr[22]", "ref_req_prior_addr[23]", "ref_req_current_addr[22]", "ref_req_current_addr[23]"]
