@@ -234,10 +234,10 @@ address  name             type  reset        fields
 =======  ===============  ====  ===========  =========================================================
 
 ``STATUS`` bits 15:8 and registers 0x03 to 0x05 are snapshots from the core.
-A snapshot is renewed whenever the previous one has landed, so a read returns
-counts at most eight ``clk_reg`` cycles old. After a register reset the
-snapshots read 0 until the first one lands, within eight ``clk_reg`` cycles of
-the reset's end while the core is out of reset. They read 0 while the core is
+A snapshot is renewed whenever the previous one has landed. From the tenth
+``clk_reg`` edge after a register reset ends, a read returns counts at most
+ten ``clk_reg`` cycles old. Before that edge a read may instead return 0 or
+counts from before the reset ended. They read 0 while the core is
 in reset. ``STATUS`` bit 1 belongs to
 the register side and reads 1 during a core reset, because the reload that the
 core asks for waits until the core can take it.

@@ -46,21 +46,16 @@ table come from S10. Commits after 1f63e4e record these figures and add
 the other draws to the reason of the pending row; no setting of the flow
 or of sign-off differs.
 
-Release 1.3 mends two faults of the frozen RTL that both revisions carry
-(design plan, RTL freeze). Without a pause between frame pairs, the next
-pair's eye row 0 could overwrite eye row 44's vectors before they were
-checked, so the estimator now starts eye row 0 only once eye row 44 of
-the pair before has been checked in both eyes. A reset of one clock
-domain could clear a crossing's data register while the other domain
-loaded it, so `config_source` and `status_source` have no reset. Each
-fault has a check that fails on the RTL before the mend (`make
-join-check`, `make crossing-check`, runs J1 and X1). The hand-off SDC of
-each mode is now written by `write_sdc` from the final database and loads
-from the hand-off folder alone (`make handoff-sdc-check`). The release
-also carries main's clock stage after release 1.2, which aims each SRAM
-clock tap at the earliest register that drives the macro's inputs (run
-T19), and the goals follow its base: `power_mw` at most 43.84 mW in both
-configurations and the late change's cells at most 390.
+Release 1.3 carries the estimator's start rule for eye row 0, which waits
+until eye row 44 of the pair before has been checked in both eyes, and the
+crossing data registers `config_source` and `status_source` without reset
+(design plan, RTL freeze). `make join-check` and `make crossing-check`
+test both on every revision. The hand-off SDC of each mode is written by
+`write_sdc` from the final database and loads from the hand-off folder
+alone (`make handoff-sdc-check`). The clock stage aims each SRAM clock tap
+at the earliest register that drives the macro's inputs, and the goals
+follow its base: `power_mw` at most 43.84 mW in both configurations and
+the late change's cells at most 390.
 
 The earlier releases are 1.2 (d3aa77d, run S9), 1.1 (8547290, run S7) and
 1.0.1 (6af828f, run S5); `runs/runs.rst` keeps their runs and the
@@ -142,12 +137,6 @@ Open:
   `gatesim` (every bench run on its final netlist) and the base's `rtl`.
   `signoff run --release` on S10's build therefore gives SIGNOFF FAIL
   frc_interp-eco (30 passed, failed: rtl);
-- the sign-off bench and its cases are fixed outside this repository, so
-  the sign-off workload still runs part of one frame pair and its
-  `bench_*` figures do not cover the join of two frame pairs. The joined
-  workload runs as `make join-check` on a patched copy of the bench
-  (`tb/frc_interp_tb_join.patch`, in CI), and it needs that patch and the
-  case in `tests/cases/join` taken into the sign-off bench;
 - the standard-cell Liberty in the kit (`$PDK_ROOT`, revision 0.1.4)
   reads about 0.1 ns slower on the worst setup path than the copy in the
   flow's platform (revision 0.1.3) that the flow and sign-off use: the
