@@ -23,7 +23,7 @@ ECO_OPENROAD = $(OPENROAD) -threads $(FLOW_THREADS) -exit -no_init
 export FRC_ECO_LIMIT_MARGIN = 20
 # Cells the repair rounds may bring the change to, the sign-off goal; the
 # repair also stops at 1% of the base it runs on
-export FRC_ECO_MAX_ADDED = 390
+export FRC_ECO_MAX_ADDED = 384
 # Buffer for an output port that the change drives, as the base's ports have
 export FRC_ECO_PORT_BUFFER = sg13g2_buf_4
 # Largest distance (ns) of a new clock pin's leaf from the base's register

@@ -17,4 +17,6 @@ set setup [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -max
 set hold [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
 set ::frc_port_leaves_count 1
 source flow/port_leaves.tcl
-puts [format "round_slack %.4f %.4f %d" $setup $hold [expr {$far_registers + [llength $slow_pins]}]]
+set over_capacitance [sta::max_capacitance_violation_count]
+puts "== capacitance: $over_capacitance pins over their limit"
+puts [format "round_slack %.4f %.4f %d" $setup $hold [expr {$far_registers + [llength $slow_pins] + $over_capacitance}]]

@@ -37,6 +37,43 @@ global_route -start_incremental
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -max_wire_length $::env(FRC_MAX_WIRE_LENGTH)
 unset_dont_use [get_lib_cells */sg13g2_buf_1]
+
+# Size up drivers over their capacitance limit on the extracted load
+# repair_design works on its own wire estimate here (EST-0027), so it keeps
+# a net that the router took round a macro column (run S11: 1,835 um and
+# 374 fF on a flop rated for 300 fF). Each such driver takes the next drive
+# strength of its cell, and its nets are routed again with the other changes.
+tee -quiet -variable capacitance_report {report_check_types -max_capacitance -violators}
+set violators {}
+foreach line [split $capacitance_report \n] {
+    if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> instance_name pin_name]} {
+        lappend violators $instance_name
+    }
+}
+if {[llength $violators] != [sta::max_capacitance_violation_count]} {
+    error "read [llength $violators] capacitance violators of [sta::max_capacitance_violation_count]"
+}
+foreach instance_name $violators {
+    set instance [$block findInst [string map {[ \\[ ] \\]} $instance_name]]
+    set master [[$instance getMaster] getName]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family strength]} {
+        error "no drive strength in $master"
+    }
+    set stronger {}
+    foreach cell [get_lib_cells */${family}_*] {
+        set name [get_name $cell]
+        if {[regexp "^${family}_(\[0-9\]+)\$" $name -> other] && $other > $strength} {
+            lappend stronger [list $other $name]
+        }
+    }
+    if {![llength $stronger]} {
+        error "no stronger cell than $master for $instance_name"
+    }
+    set target [lindex [lsort -integer -index 0 $stronger] 0 1]
+    $instance swapMaster [[ord::get_db] findMaster $target]
+    puts "== capacitance: $instance_name from $master to $target"
+}
+
 repair_timing -setup -setup_margin $::env(FRC_ROUTE_SETUP_MARGIN) -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

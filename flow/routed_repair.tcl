@@ -46,12 +46,12 @@ for {set round 0} {$round <= $::env(FRC_ROUTED_ROUNDS)} {incr round} {
     if {![regexp {round_slack (\S+) (\S+) (\d+)} $text -> setup hold far]} {
         error "no slack figures in $folder/extract.log"
     }
-    # Each port register far from the clock mean, and each slow clock pin,
-    # counts as 0.1 ns of miss. Setup counts against a small margin, which
+    # Each port register far from the clock mean, each slow clock pin and
+    # each pin over its capacitance limit counts as 0.1 ns of miss. Setup counts against a small margin, which
     # the late change needs because its routing disturbs the base's nets.
     set score [expr {min($setup - $::env(FRC_ROUTED_SETUP_TARGET), 0.0) + min($hold, 0.0) - 0.1 * $far}]
     lappend history [list $round $setup $hold $far]
-    puts [format "== round %d: setup %.3f ns, hold %.3f ns, %d port registers or clock pins over their limits, on extracted parasitics" \
+    puts [format "== round %d: setup %.3f ns, hold %.3f ns, %d port registers, clock pins or loads over their limits, on extracted parasitics" \
         $round $setup $hold $far]
     if {$best_score eq {} || $score > $best_score} {
         if {$best_score ne {} && $score - $best_score < $::env(FRC_ROUTED_GAIN)} {

@@ -33,19 +33,19 @@ except = [
 reason = "the occlusion rule adds twelve registers, each on an existing leaf of its own clock that has room: the neighbour choice, the two label bits, one bit of the nearer disparity, and the label bits of the checked word, the stage registers and the finished vector, which the base folds to 0; the checked word holds by a data enable, so no register changes its clock"
 
 # Cells added, moved or resized: at most 1% of the base's instances, fill
-# left out, rounded down. The final base of this flow has 39,065
-# instances without fill (run C15), so 390.
+# left out, rounded down. The final base of this flow has 38,445
+# instances without fill (run T20), so 384.
 [[goal]]
 figure = "cells_added"
-max = 390
+max = 384
 
 [[goal]]
 figure = "cells_moved"
-max = 390
+max = 384
 
 [[goal]]
 figure = "cells_resized"
-max = 390
+max = 384
 
 # Power at the specification's workload: the base's 42.99 mW in run C15
 # (the base's sign-off workload and parasitics) plus 2%, so that a later
