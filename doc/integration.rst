@@ -72,9 +72,9 @@ north to south, VDD and VSS each every 75.6 um. Feed them from the chip's
 TopMetal2 straps running east to west. The static drop figures of the
 block assume one TopMetal2 strap of each net every 150 um, VDD and VSS
 alternating 75 um apart, with the first VDD strap 75 um above the block's
-lower edge. At that pitch the block's own static drop is at most 0.129%
-in both revisions, at 42.99 mW for the base and 43.10 mW for the late
-change (sign-off of run S10). The limit of 3% is shared between the chip
+lower edge. At that pitch the block's own static drop is at most 0.118%
+in both revisions, at 42.74 mW for the base and 42.87 mW for the late
+change (sign-off of runs S12 and S12b). The limit of 3% is shared between the chip
 and the block because their drops add, so a chip grid with a wider pitch must be
 checked against the chip's own share.
 
@@ -88,22 +88,22 @@ own synchronizers. The port budgets in the block's SDC count from the mean
 clock arrival at the block's registers, so the chip's timing of a port
 uses the block's Liberty arcs as given.
 
-The figures below are the base's, from the final clock report of run S10
+The figures below are the base's, from the final clock report of run S12
 on extracted parasitics. Use the mean insertion to balance the chip's tree
 to the block, since the port budgets count from it.
 
 ========================  ==========================  ==========================
 figure                    slow corner                 fast corner
 ========================  ==========================  ==========================
-``clk_core`` insertion,   1.360 / 1.656 / 1.958 ns    0.602 / 0.759 / 0.917 ns
+``clk_core`` insertion,   1.378 / 1.634 / 1.918 ns    0.619 / 0.744 / 0.932 ns
 min / mean / max
-``clk_reg`` insertion     0.723 / 0.826 / 0.900 ns    0.303 / 0.357 / 0.378 ns
-farthest port register    0.192 ns from the mean      0.120 ns from the mean
+``clk_reg`` insertion     0.754 / 0.825 / 0.942 ns    0.315 / 0.356 / 0.395 ns
+farthest port register    0.227 ns from the mean      0.157 ns from the mean
 ========================  ==========================  ==========================
 
 The late change keeps the tree. Its mean ``clk_core`` insertion is
-1.667 ns slow and 0.764 ns fast, and its farthest port register lies
-0.192 ns from the mean.
+1.646 ns slow and 0.750 ns fast, and its farthest port register lies
+0.227 ns from the mean.
 
 The input and output delays of the specification apply from that mean:
 3.75 ns for window fill and vectors, 3.0 ns for the reference request and
@@ -146,7 +146,8 @@ runs on the late change's folder in ``make eco-check``.
 The block is timed with revision 0.1.3 of the standard-cell Liberty, the
 copy that the flow's platform carries. The kit in ``$PDK_ROOT`` carries
 revision 0.1.4, whose slow corner reads about 0.1 ns slower on the block's
-worst setup path (run C15: +0.072 ns with 0.1.3, -0.036 ns with 0.1.4).
+worst setup path (run S12: the base +0.124 ns with 0.1.3 and +0.023 ns with
+0.1.4, the late change +0.023 ns and -0.102 ns).
 Time the block with the revision that the chip is signed off with.
 
 Scan
@@ -158,17 +159,17 @@ Eight chains, seven on ``clk_core`` and one on ``clk_reg``, with
 stitched inside placement regions, and the late change adds its 12 new
 registers to chains 1, 2, 4 and 5 beside the registers of the same bus, so
 the chain lengths differ between the revisions. Take them from each
-revision's ``chains.txt``. In run S10:
+revision's ``chains.txt``. In run S12:
 
 =====  ===========  ======  ===========
 chain  clock        base    late change
 =====  ===========  ======  ===========
-0      clk_core     1,038   1,038
-1      clk_core     940     944
-2      clk_core     929     930
-3      clk_core     959     959
-4      clk_core     955     960
-5      clk_core     931     933
-6      clk_core     1,001   1,001
+0      clk_core     963     963
+1      clk_core     887     892
+2      clk_core     984     987
+3      clk_core     995     995
+4      clk_core     965     968
+5      clk_core     903     904
+6      clk_core     934     934
 7      clk_reg      198     198
 =====  ===========  ======  ===========

@@ -68,43 +68,42 @@ Units
 
 The top ``frc_interp`` holds six units and the shared memories. The parameter
 ``TAPS`` is set once, in the top, to 3, the planned value. The specification
-estimates 32,000 cells. At 3 taps the release run (run S10 in the runs
-record) places 39,065 instances without fill:
+estimates 32,000 cells. At 3 taps the release run (run S12 in the runs
+record) places 38,445 instances without fill:
 
 ==============================================  =======  ======================================
 cells                                           count    added by
 ==============================================  =======  ======================================
-logic and registers                             26,743   synthesis (28,453 cells, of which 1,708
+logic and registers                             26,561   synthesis (28,276 cells, of which 1,713
                                                          buffers and 2 ties that the flow replaces)
-clock gate copies                               397      placement repair, one gate per cluster of
+clock gate copies                               376      placement repair, one gate per cluster of
                                                          up to 24 registers within 120 um
-tie cells                                       1,118    floorplan and scan stitch, shared by
+tie cells                                       1,097    floorplan and scan stitch, shared by
                                                          proximity in the placement repair
-timing buffers                                  7,221    placement repair (6,808), detailed
-                                                         placement (1), global route (397) and
-                                                         routed repair (30), less 15 that the
-                                                         clock stage removed
-clock tree cells                                2,802    clock stage (2,831), less 29 that the
+timing buffers                                  7,014    placement repair (6,639), clock stage
+                                                         (13), global route (343) and routed
+                                                         repair (19)
+clock tree cells                                2,716    clock stage (2,731), less 15 that the
                                                          balance at global route removed
-hold buffers                                    732      clock stage (549), global route (129)
-                                                         and routed repair (54)
-antenna diodes                                  44       global route (25) and detailed route
-                                                         (19)
+hold buffers                                    637      clock stage (463), global route (122)
+                                                         and routed repair (52)
+antenna diodes                                  36       global route (21) and detailed route
+                                                         (15)
 SRAM macros                                     8
-total                                           39,065
+total                                           38,445
 ==============================================  =======  ======================================
 
 The logic alone lies below the estimate, and the cells that the flow adds
-(12,314) put 46% on top of it. The ties serve 7,983 tied pins: 6,205
+(11,876) put 45% on top of it. The ties serve 7,854 tied pins, most of them
 ``RESET_B`` pins of scan flops whose registers have no reset (the kit has
-no scan flop without one), 1,648 SRAM BIST and mask pins and 130 flop
-inputs. Each tie takes the nearest pins of its kind up to the fanout limit
-of eight, as long as none lies more than 30 um from where the tie is
-placed. At eight pins a tie they would need 998, and the reach leaves
-sparse flops and the SRAM mask pins (11.24 um apart) in smaller groups,
-which with the 7 tie cells on output ports makes 1,118. Synthesis gives
-25,666, 28,370 and 36,205 cells at 2, 3 and 4 taps (runs record, Size and
-TAPS). At the same share of added cells, 2 taps would place about 37,500
+no scan flop without one), the rest SRAM BIST, mask and unused data pins and
+flop inputs. Each tie takes the nearest pins of its kind up to the fanout
+limit of eight, as long as none lies more than 30 um from where the tie is
+placed. At eight pins a tie they would need 982, and the reach leaves
+sparse flops and the SRAM mask pins (11.24 um apart) in smaller groups.
+Synthesis gave 25,666, 28,370 and 36,205 cells at 2, 3 and 4 taps before
+the third change after the RTL freeze (runs record, Size and TAPS). At the
+same share of added cells, 2 taps would place about 37,000
 instances, still above the estimate, and its engines would test two rather
 than the three horizontal taps that the specification requires of each SAD
 engine. ``TAPS`` therefore stays at 3.
@@ -648,7 +647,7 @@ The RTL was frozen as of commit 374f05a. The outline below was derived from
 that RTL's scan-replaced netlist and is fixed with it. A later change to the
 RTL goes through the late-change flow, as a patch applied to a copy.
 
-Two changes were made to the base RTL itself after the freeze, because both
+Three changes were made to the base RTL itself after the freeze, because both
 revisions need them. The first, in commit 36573a6, is a timing change. The whole sign-off of the
 routed design failed setup at the slow corner by 0.73 to 0.92 ns on 94 to
 108 endpoints (runs record, F4a and F4). Every failing path ran from the
@@ -670,6 +669,20 @@ domain loaded it (see Clocks, resets and modes), so those two registers now
 have no reset. The change adds two terms to one comparison and takes the
 reset off 116 flip-flops, so it adds no flip-flop and leaves the outline as
 derived.
+
+The third, in commit af04e89, lets the equivalence check of the final
+netlist against the RTL prove every register rather than leave some to
+random simulation. Registers without reset held bits whose next state is a
+constant: the low bits of the block bounds, the top shift bit of a placed
+candidate, the tap numbers of the comparator tree, the data bits that no
+unit writes at the vector and checked-vector macros, bit 31 of the checked
+word and bits 23:22 of the reference addresses. Synthesis replaces such a
+bit by its constant, so the netlist has no register to match it with. Each
+bit is now left out of its register, or, where the tap count decides it,
+reset to its constant. Bits 28:27 of the checked word stay registers in the
+base, because the late change drives them. Synthesis removed all these bits
+before, so the change adds no flip-flop, puts a reset on 14, and leaves the
+outline as derived.
 
 Floorplan
 ---------

@@ -11,7 +11,7 @@ fixes are in `doc/design_review.rst`.
 
 ![routed frc_interp](runs/frc_interp_routed.png)
 
-The picture is the routed base of run S10 (`runs/runs.rst`), drawn from its
+The picture is the routed base of run S12 (`runs/runs.rst`), drawn from its
 GDS by `flow/picture_routed.py`: Metal2 red, Metal3 green, Metal4 yellow,
 Metal5 blue and the TopMetal1 grid violet, the eight SRAM macros in brown.
 The west stack holds six window and vector-row macros with a gap between
@@ -27,93 +27,98 @@ database, with no change to macros, pins, grid or clock tree.
 
 ## Status
 
-**Release 1.3** is commit 1f63e4e. Run S10 was `make -j2 -k signoff
-FLOW_THREADS=8` from a fresh clone of 1f63e4e into an empty build folder,
-in one go. It built both revisions to GDS and their hand-off views. The
-base gave **SIGNOFF PASS frc_interp** (29 checks passed, 5 not
-applicable) with `--record`, and `signoff run --release` on that build
-gave SIGNOFF PASS frc_interp as well. The late change gave **SIGNOFF OPEN
-frc_interp-eco**: every check passed but `rtl`, whose random runs moved
-none of the 38 registers that rest on them in the default draw. That item
-stands in `signoff/pending` as a fault of the command (see Open below),
-so the late change is not signed off and fails the release bars. The
-project's own checks passed on both revisions. The candidate run C15 (a
-clean build of the mended RTL, 9160172) matches S10 byte for byte from
-synthesis through the final databases of both revisions. The figures below,
-`runs/signoff.csv`, the timing summaries (`runs/timing_summary_base.rst`,
-`runs/timing_summary_eco.rst`), the integration notes and the plan's size
-table come from S10. Commits after 1f63e4e record these figures and add
-the other draws to the reason of the pending row; no setting of the flow
-or of sign-off differs.
+**Release 1.4** is commit 6d1d93a. Run S12 was `make -j2 -k signoff
+FLOW_THREADS=8` from a fresh clone of 6d1d93a into an empty build folder.
+It built both revisions to GDS and their hand-off views. The base gave
+**SIGNOFF PASS frc_interp** (29 checks passed, 5 not applicable) with
+`--record`, and the own checks passed. The late change's sign-off in that
+run was killed by the kernel's out-of-memory killer, because five `rtl`
+draws of the base had been started beside it. It was run again on the same
+build by `make signoff-eco` (S12b), which rebuilt nothing, and gave
+**SIGNOFF PASS frc_interp-eco** (30 checks passed) with `--record`, and
+the late change's own checks passed. `signoff run --release` on that build
+gave SIGNOFF PASS for both revisions. The `rtl` check passed on draws 1 to 5
+(`--seed`) of both revisions. Both revisions are signed off on S12's build.
 
-Release 1.3 carries the estimator's start rule for eye row 0, which waits
-until eye row 44 of the pair before has been checked in both eyes, and the
-crossing data registers `config_source` and `status_source` without reset
-(design plan, RTL freeze). `make join-check` and `make crossing-check`
-test both on every revision. The hand-off SDC of each mode is written by
-`write_sdc` from the final database and loads from the hand-off folder
-alone (`make handoff-sdc-check`). The clock stage aims each SRAM clock tap
-at the earliest register that drives the macro's inputs, and the goals
-follow its base: `power_mw` at most 43.84 mW in both configurations and
-the late change's cells at most 390.
+Release 1.4 carries RTL in which no register without reset holds a bit
+whose next state is a constant, except the two occlusion label bits of the
+checked word that the late change drives (design plan, RTL freeze). The
+`rtl` check therefore needs no list of registers left to random runs: it
+proves 22,970 of the base's 22,974 compare points, and the four left are
+those label bits at the checked-vector write registers. The routed repair
+sizes up any driver that the extracted load holds over its capacitance
+limit. The design carries the start rule of eye row 0, which waits until
+eye row 44 of the pair before has been checked in both eyes, and crossing
+data registers without reset (`make join-check`, `make crossing-check`).
+The hand-off SDC of each mode is written by `write_sdc` from the final
+database and loads from the hand-off folder alone (`make
+handoff-sdc-check`).
 
-The earlier releases are 1.2 (d3aa77d, run S9), 1.1 (8547290, run S7) and
-1.0.1 (6af828f, run S5); `runs/runs.rst` keeps their runs and the
-before-and-after tables.
+The figures below, `runs/signoff.csv`, the timing summaries
+(`runs/timing_summary_base.rst`, `runs/timing_summary_eco.rst`), the
+integration notes and the plan's size table come from S12 (S12b for the
+late change). The earlier releases are 1.3 (1f63e4e, run S10), 1.2
+(d3aa77d, run S9), 1.1 (8547290, run S7) and 1.0.1 (6af828f, run S5);
+`runs/runs.rst` keeps their runs and the before-and-after tables.
 
 | target | specification or plan | measured | run |
 |---|---|---|---|
-| core clock 133 MHz, setup | met at slow, every mode | +0.072 ns worst (slow, func) | S10 sign-off |
-| hold | met at every corner | +0.030 ns (fast) worst | S10 |
-| port budgets and port skew | budgets as specified, registers within 0.5 ns of the mean | 0.192 ns (`fill_data`, slow) | S10 |
-| clock pin slew | 150 ps at typical | 84 ps | S10 |
-| slew, capacitance, fanout, SRAM pins | Liberty and SDC limits | 0 over at every corner | S10 |
-| routing | zero DRC, every macro pin reached | 0 router violations, 0 opens, KLayout deck 0 markers, LVS clean | S10 |
-| antennas | zero | 0 (check_antennas) | S10 |
-| static IR drop | at most 3% per rail | base 0.129% at 42.99 mW, late change 0.129% at 43.10 mW | S10 sign-off, `ir` |
-| modes | functional and scan shift at 20 MHz | both met | S10 |
-| equivalence | final netlist to synthesis and to RTL | base: equiv proved, rtl 6,892 of 7,170 register next states proved and the rest on 64 random runs of 20,000 cycles; late change: equiv proved, rtl open (see Open) | S10 |
-| block cycles, sustained workload | at most 48 | 48 (sign-off workload); 48.000 over two frame pairs joined back to back (`make join-check`) | S10 bench, own checks |
-| pixel pair cycles | at most 1.0 | 1.0; 1.0000 over the joined frame pairs | S10 bench, own checks |
-| spatial-candidate loop | at most 7 cycles | 7 | S10 own checks (`make loop-check`) |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | S10 |
-| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | S10 |
-| power at the specification's workload | goal 43.84 mW (C15's base plus 2%) | 42.99 mW, 12.61 mW of it clock; late change 43.10 mW | S10 |
-| outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S10 goals |
-| instances | about 32,000 | 39,065 placed without fill (39,057 standard cells, 8 macros); 26,743 synthesized cells without buffers and ties | S10 |
-| clock skew, `clk_core` | plan: 0.4 ns at slow, extracted | 0.598 ns (1.360 to 1.958 ns); missed | S10 final clock report |
-| latest insertion, `clk_core` | plan: 2.0 ns at slow, extracted | 1.958 ns, mean 1.656 ns | S10 |
-| port register offset from the mean | plan: 0.35 ns at slow | 0.192 ns (`fill_data`) | S10 |
-| clock pin slew at slow | plan: 150 ps | 136 ps | S10 |
-| SRAM clock lead on the register mean | plan: 0.5 ns at slow | 0.557 to 0.865 ns | S10 final clock report |
-| SRAM clock lead on its data registers | plan: 0.7 ns at slow (write data hold) | 0.635 to 1.047 ns on the mean of each macro's 74 input registers, `u_motion_window_0` (0.635 ns) and `u_disparity_window_0` (0.664 ns) under; single bits not read on S10; missed | S10 (`make sram-lead`) |
-| hold buffers | release 1.1's 942 at most | 732 (clock stage 549, global route 129, routed repair 54) | S10 |
-| late change cells | within 1% of 39,065 (goal 390) | 339 added, 3 resized, 3 moved (goal 390 each), 109 removed | S10 |
-| late change clock tree | frozen, new registers on existing leaves | no gate added, no register moved; 12 new registers on existing leaves; skew 0.596 ns | S10 frozen check |
-| late change, every other target | as the base | setup +0.058 ns, hold +0.023 ns, 43.10 mW, equiv proved; SIGNOFF OPEN on `rtl` | S10 |
-| hand-off constraints | each mode's SDC loads from the hand-off folder alone | both modes in both revisions, 2 clocks, 226 of 228 inputs and 160 of 160 outputs with a delay | S10 own checks (`make handoff-sdc-check`) |
+| core clock 133 MHz, setup | met at slow, every mode | base +0.124 ns, late change +0.023 ns worst (slow, func) | S12 sign-off |
+| hold | met at every corner | base +0.029 ns, late change +0.020 ns (fast) worst | S12 |
+| port budgets and port skew | budgets as specified, registers within 0.5 ns of the mean | 0.227 ns (`fvec_data`, slow) | S12 |
+| clock pin slew | 150 ps at typical | 86 ps | S12 |
+| slew, capacitance, fanout, SRAM pins | Liberty and SDC limits | 0 over at every corner | S12 |
+| routing | zero DRC, every macro pin reached | 0 router violations, 0 opens, KLayout deck 0 markers, LVS clean | S12 |
+| antennas | zero | 0 (check_antennas) | S12 |
+| static IR drop | at most 3% per rail | base 0.118% at 42.74 mW, late change 0.118% at 42.87 mW | S12 sign-off, `ir` |
+| modes | functional and scan shift at 20 MHz | both met | S12 |
+| equivalence | final netlist to synthesis and to RTL | equiv proved in both; rtl proves 22,970 of 22,974 compare points of the base (the rest on 64 random runs of 20,000 cycles) and passes on draws 1 to 5 of both revisions | S12 |
+| block cycles, sustained workload | at most 48 | 48 (sign-off workload); 48.000 over two frame pairs joined back to back (`make join-check`) | S12 bench, own checks |
+| pixel pair cycles | at most 1.0 | 1.0; 1.0000 over the joined frame pairs | S12 bench, own checks |
+| spatial-candidate loop | at most 7 cycles | 7 | S12 own checks (`make loop-check`) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | S12 |
+| coverage | 90% lines and branches | 99.6% lines, 99.2% branches | S12 |
+| power at the specification's workload | goal 43.84 mW (C15's base plus 2%) | 42.74 mW, 12.39 mW of it clock; late change 42.87 mW | S12 |
+| outline | 1.6:1, notch 35% x 40% of the die | 2253.12 x 1409.94 um, notch 788.64 x 567.00 um | S12 goals |
+| instances | about 32,000 | 38,445 placed without fill (38,437 standard cells, 8 macros); 26,561 synthesized cells without buffers and ties | S12 |
+| clock skew, `clk_core` | plan: 0.4 ns at slow, extracted | 0.541 ns (1.378 to 1.918 ns); missed | S12 final clock report |
+| latest insertion, `clk_core` | plan: 2.0 ns at slow, extracted | 1.918 ns, mean 1.634 ns | S12 |
+| port register offset from the mean | plan: 0.35 ns at slow | 0.227 ns (`fvec_data`) | S12 |
+| clock pin slew at slow | plan: 150 ps | 135 ps | S12 |
+| SRAM clock lead on the register mean | plan: 0.5 ns at slow | 0.552 to 0.973 ns | S12 final clock report |
+| SRAM clock lead on its data registers | plan: 0.7 ns at slow (write data hold) | 0.658 to 1.032 ns on the mean of each macro's input registers, `u_motion_window_0` (0.658 ns) and `u_disparity_window_0` (0.680 ns) under; single bits not read; missed | S12 (`make sram-lead`) |
+| hold buffers | release 1.1's 942 at most | 637 (clock stage 463, global route 122, routed repair 52) | S12 |
+| late change cells | within 1% of 38,445 (goal 384) | 318 added, 2 resized, 2 moved (goal 384 each), 115 removed | S12b |
+| late change clock tree | frozen, new registers on existing leaves | no gate added, no register moved; 12 new registers on existing leaves; skew 0.543 ns | S12b frozen check |
+| late change, every other target | as the base | setup +0.023 ns, hold +0.020 ns, 42.87 mW, equiv proved, rtl proved in full | S12b |
+| hand-off constraints | each mode's SDC loads from the hand-off folder alone | both modes in both revisions, 2 clocks, 226 of 228 inputs and 160 of 160 outputs with a delay | S12 own checks (`make handoff-sdc-check`) |
 
 ## What is closed and what is open
 
 Closed:
 
-- the base revision, signed off by one `make signoff` from a clean clone
-  (S10), with its hand-off views, pin order file and timing summary, and
-  the release bars on that build;
-- the two RTL faults, each with a check that fails on the RTL before the
-  mend and passes on both revisions after it;
+- both revisions, signed off by one `make signoff` from a clean clone
+  (S12, with the late change's sign-off run again on the same build as
+  S12b), with their hand-off views, pin order file and timing summaries,
+  and the release bars on that build;
+- RTL equivalence on every draw: no register without reset holds a
+  constant bit but the late change's two label bits, and `rtl` passes on
+  draws 1 to 5 of both revisions (it failed on draws 1, 3 and 5 of the
+  late change and draw 5 of the base before, runs C15, S10 and A1);
+- the two RTL faults of release 1.3, each with a check that fails on the
+  RTL before the mend and passes on both revisions after it;
 - hand-off constraints that load from the hand-off folder alone, in both
   revisions;
-- a flow that repeats itself: S10 and the candidate C15 match byte for
-  byte from synthesis through the final databases of both revisions;
-- clock power: 42.99 mW at the specification's workload, 12.61 mW of it
+- a flow that repeats itself: S12 matches S11 byte for byte through
+  detailed routing, and T20 through the routed repair;
+- clock power: 42.74 mW at the specification's workload, 12.39 mW of it
   clock (release 1.1: 56.10 and 25.51 mW), with a power goal of 43.84 mW
   in both configurations;
-- hold buffers: 732 against release 1.2's 811 and release 1.1's 942;
-- the plan's latest insertion (1.958 ns against 2.0 ns) and clock pin
-  slew (136 ps against 150 ps) at the slow corner, and every SRAM clock
+- hold buffers: 637 against release 1.3's 732 and release 1.1's 942;
+- the plan's latest insertion (1.918 ns against 2.0 ns) and clock pin
+  slew (135 ps against 150 ps) at the slow corner, and every SRAM clock
   pin at least 0.5 ns ahead of the register mean;
-- the late change within 1% of the base (339 cells added against 390),
+- the late change within 1% of the base (318 cells added against 384),
   its logic mapped by ABC's area mapper (runs E1 to E7);
 - stage stamps that cover each stage's settings, files and thread count;
 - the specification of both revisions, the interface, the review table,
@@ -121,38 +126,22 @@ Closed:
 
 Open:
 
-- the late change is not signed off. Its `rtl` check fails in the random
-  runs: in the default draw none of the 38 candidate generator registers
-  behind `[[retimed]]` changed, so the check stops. The same check on the
-  same database with `--seed 2` moved 34 of them and passed, the base's
-  default draw moved 29 of them and passed, and the late change does not
-  touch the candidate generator. Of the draws 1 to 5 on the late change,
-  2 and 4 pass and 1, 3 and 5 fail, and the base's own database fails
-  with draw 5 in the same way, so the base's pass also rests on its draw. This is listed in `signoff/pending` as
-  a fault of the command (`frc_interp-eco:rtl:run`). A reset on the
-  candidate generator's block bound registers might let the check prove
-  them instead; that is a change to the frozen RTL, and it was neither
-  made nor tried. What stands in for it
-  is the late change's `equiv` (proved against its resynthesized RTL),
-  `gatesim` (every bench run on its final netlist) and the base's `rtl`.
-  `signoff run --release` on S10's build therefore gives SIGNOFF FAIL
-  frc_interp-eco (30 passed, failed: rtl);
 - the standard-cell Liberty in the kit (`$PDK_ROOT`, revision 0.1.4)
-  reads about 0.1 ns slower on the worst setup path than the copy in the
-  flow's platform (revision 0.1.3) that the flow and sign-off use: the
-  base's hand-off reads -0.036 ns (late change -0.063 ns) at the slow
-  corner with 0.1.4, against +0.072 ns with 0.1.3. The block is not
-  signed off with 0.1.4;
+  reads slower than the copy in the flow's platform (revision 0.1.3) that
+  the flow and sign-off use. On S12's hand-off views the base reads
+  +0.023 ns of setup at the slow corner with 0.1.4 (+0.124 ns with
+  0.1.3), and the late change -0.102 ns (+0.023 ns with 0.1.3). The
+  block is not signed off with 0.1.4;
 - the plan's 0.4 ns skew at the slow corner on extracted parasitics is
-  missed: 0.598 ns in S10. No sign-off limit is missed, and hold repair
+  missed: 0.541 ns in S12. No sign-off limit is missed, and hold repair
   covers it. The tries K1 to K14 (release 1.1) and T1 to T19 in
   `runs/runs.rst` are the attempts made; what is left is the balance of
   gated against ungated branches, done by the tool on its own estimate and
   then corrected leaf by leaf;
 - the plan's lead of 0.7 ns on each SRAM's data registers, which the
   write data hold asks for at the slow corner: on the mean of each
-  macro's input registers the leads are 0.635 to 1.047 ns in S10, with
-  `u_motion_window_0` (0.635 ns) and `u_disparity_window_0` (0.664 ns)
+  macro's input registers the leads are 0.658 to 1.032 ns in S12, with
+  `u_motion_window_0` (0.658 ns) and `u_disparity_window_0` (0.680 ns)
   under. Three attempts were made (T18, T19 and main's flow in S10), so
   this is a miss with its best figure. The spread comes mostly from the
   balance's moves at global route, after the taps are placed. The repair
@@ -160,10 +149,9 @@ Open:
   0.1 ns would do;
 - the late change reroutes base nets beside the clock trunk: in E7 (C13's
   base) `clknet_0_clk_core_regs` gained 0.054 pF of coupling and the
-  revision's mean arrival rose by 0.036 ns. In S10 the late change's mean
-  arrival is 0.011 ns later than the base's and its skew is lower (0.596
-  against 0.598 ns), so the target holds, but the change's routing does
-  not keep clear of the trunk;
+  revision's mean arrival rose by 0.036 ns. In S12b the late change's skew
+  is 0.543 ns against the base's 0.541 ns, so the target holds, but the
+  change's routing does not keep clear of the trunk;
 - seven tree loads that cross a macro column found no net in their band
   to move to in release 1.1 (K11c2's extracted table); this was not read
   again since;
@@ -171,11 +159,12 @@ Open:
   clock net of eight leaf buffers and two diodes as a fanout violation,
   which sign-off leaves out (`signoff help timing`, electrical);
 - three mutants survive in each revision (`sad_engine` line 236,
-  `candidate_gen` line 494, `sram_256x64` line 24). `runs/runs.rst` argues
+  `candidate_gen` line 517, `sram_256x64` line 27). `runs/runs.rst` argues
   that none changes an output, but the prover gives up on them, so the
   arguments are not proofs;
-- the base's RTL equivalence leaves 278 of 7,170 register next states to
-  64 random runs of 20,000 cycles (`rtl` check notes), not to a proof.
+- the base's `rtl` check leaves 4 of 22,974 compare points, the late
+  change's label bits 28:27 at the two checked-vector write registers, to
+  64 random runs of 20,000 cycles rather than a proof.
 
 ## Tools
 
