@@ -27,18 +27,16 @@ database, with no change to macros, pins, grid or clock tree.
 
 ## Status
 
-**Release 1.4** is commit 6d1d93a. Run S12 was `make -j2 -k signoff
-FLOW_THREADS=8` from a fresh clone of 6d1d93a into an empty build folder.
-It built both revisions to GDS and their hand-off views. The base gave
-**SIGNOFF PASS frc_interp** (29 checks passed, 5 not applicable) with
-`--record`, and the own checks passed. The late change's sign-off in that
-run was killed by the kernel's out-of-memory killer, because five `rtl`
-draws of the base had been started beside it. It was run again on the same
-build by `make signoff-eco` (S12b), which rebuilt nothing, and gave
-**SIGNOFF PASS frc_interp-eco** (30 checks passed) with `--record`, and
-the late change's own checks passed. `signoff run --release` on that build
-gave SIGNOFF PASS for both revisions. The `rtl` check passed on draws 1 to 5
-(`--seed`) of both revisions. Both revisions are signed off on S12's build.
+**Release 1.4** is commit 6d1d93a. Run S13 was `make -j2 -k signoff
+FLOW_THREADS=8` from a fresh clone of 6d1d93a into an empty build folder,
+in one go. It built both revisions to GDS and their hand-off views, and
+gave **SIGNOFF PASS frc_interp** (29 checks passed, 5 not applicable) and
+**SIGNOFF PASS frc_interp-eco** (30 checks passed, 4 not applicable) with
+`--record`. The project's own checks passed on both revisions. Run S12,
+the same command on another fresh clone, built the same databases byte for
+byte. On S12's build, `signoff run --release` gave SIGNOFF PASS for both
+revisions, and the `rtl` check run alone passed on draws 1 to 5 (`--seed`)
+of both. Both revisions are signed off.
 
 Release 1.4 carries RTL in which no register without reset holds a bit
 whose next state is a constant, except the two occlusion label bits of the
@@ -56,9 +54,11 @@ handoff-sdc-check`).
 
 The figures below, `runs/signoff.csv`, the timing summaries
 (`runs/timing_summary_base.rst`, `runs/timing_summary_eco.rst`), the
-integration notes and the plan's size table come from S12 (S12b for the
-late change). The earlier releases are 1.3 (1f63e4e, run S10), 1.2
-(d3aa77d, run S9), 1.1 (8547290, run S7) and 1.0.1 (6af828f, run S5);
+integration notes and the plan's size table come from S12 (the late
+change's from S12b, a second sign-off on S12's build, `runs/runs.rst`).
+S13's sign-off figures equal them all but the RTL simulation's run time.
+The earlier releases are 1.3 (1f63e4e, run S10), 1.2 (d3aa77d, run S9),
+1.1 (8547290, run S7) and 1.0.1 (6af828f, run S5);
 `runs/runs.rst` keeps their runs and the before-and-after tables.
 
 | target | specification or plan | measured | run |
@@ -98,9 +98,8 @@ late change). The earlier releases are 1.3 (1f63e4e, run S10), 1.2
 Closed:
 
 - both revisions, signed off by one `make signoff` from a clean clone
-  (S12, with the late change's sign-off run again on the same build as
-  S12b), with their hand-off views, pin order file and timing summaries,
-  and the release bars on that build;
+  (S13), with their hand-off views, pin order file and timing summaries,
+  and the release bars on the identical build of S12;
 - RTL equivalence on every draw: no register without reset holds a
   constant bit but the late change's two label bits, and `rtl` passes on
   draws 1 to 5 of both revisions (it failed on draws 1, 3 and 5 of the
@@ -109,8 +108,9 @@ Closed:
   RTL before the mend and passes on both revisions after it;
 - hand-off constraints that load from the hand-off folder alone, in both
   revisions;
-- a flow that repeats itself: S12 matches S11 byte for byte through
-  detailed routing, and T20 through the routed repair;
+- a flow that repeats itself: S13 matches S12 byte for byte through the
+  final databases of both revisions, S12 matches S11 through detailed
+  routing and T20 through the routed repair;
 - clock power: 42.74 mW at the specification's workload, 12.39 mW of it
   clock (release 1.1: 56.10 and 25.51 mW), with a power goal of 43.84 mW
   in both configurations;
@@ -178,7 +178,7 @@ present.
 
     make ci
 
-`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 8 minutes (467 s for `make ci`, commit 2e80e32, beside the release run S10 on the same machine). It runs:
+`.ci/run` calls it, two targets at a time on four threads each. From a clean clone with an empty environment it passed in 9 minutes (528 s for `make ci`, commit c74cee2, beside the release run S13 on the same machine). It runs:
 
 - `signoff run --only lock,design,bench,mutants,coverage` on both
   configurations, `signoff/frc_interp.toml` and `signoff/frc_interp_eco.toml`
